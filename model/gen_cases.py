@@ -1,0 +1,268 @@
+"""Writes the testbench cases in tests/cases/ from synthetic scans and the reference model."""
+
+import sys
+from dataclasses import dataclass, field
+from pathlib import Path
+
+import numpy as np
+
+sys.path.insert(0, str(Path(__file__).resolve().parent))
+import natron_vca_model as model  # noqa: E402
+
+CASES_DIR = model.REPOSITORY / "tests" / "cases"
+
+
+# cell maps (64 x 64 contact IDs, 255 for background)
+
+def array_map():
+    """Eight by four contacts, 5 x 10 pixels at pitch 8 x 16: at most one contact in any 4 columns."""
+    ids = np.full((64, 64), 255, dtype=np.int64)
+    for j in range(4):
+        for i in range(8):
+            ids[16 * j + 3:16 * j + 13, 8 * i + 1:8 * i + 6] = 8 * j + i
+    return ids
+
+
+def dense_map():
+    y, x = np.mgrid[0:64, 0:64]
+    return 4 * (y % 8) + (x % 4)
+
+
+def edge_map():
+    """Contacts 4 x 10 touching every cell edge: columns 0..3 and 60..63, rows 0..9 and 54..63."""
+    ids = np.full((64, 64), 255, dtype=np.int64)
+    bands = [(0, 0), (16, 4), (32, 0), (54, 4)]
+    for j, (top, left) in enumerate(bands):
+        for i in range(8):
+            ids[top:top + 10, 8 * i + left:8 * i + left + 4] = 8 * j + i
+    return ids
+
+
+def hazard_map():
+    ids = np.full((64, 64), 255, dtype=np.int64)
+
+    # four updates on bank 0 in one beat, then two on bank 1 with merges
+    ids[0:16, 0:4] = [0, 4, 8, 12]
+    ids[0:16, 4:8] = [1, 5, 1, 5]
+
+    # contacts 2 and 6 share bank 2 but not a word, in consecutive beats
+    ids[0:16, 8:12] = 2
+    ids[0:16, 12:16] = 6
+
+    # one contact over four consecutive beats
+    ids[0:16, 16:32] = 3
+
+    # two updates on bank 1, then two each on banks 2 and 3
+    ids[0:16, 32:36] = [9, 13, 13, 9]
+    ids[0:16, 36:40] = [10, 11, 14, 15]
+
+    # one contact in two beats, split by a background pixel
+    ids[0:16, 40:43] = 7
+    ids[0:16, 44:48] = 7
+    ids[0:16, 48:64:2] = [16, 17, 18, 19, 16, 17, 18, 19]
+
+    # contacts over 1,023 pixels: 20 saturates count and sum, 21 the count alone
+    ids[20:56, 0:32] = 20
+    ids[20:56, 32:64] = 21
+
+    # a full-width contact, on every beat of its lines
+    ids[58:64, 0:64] = 22
+    return ids
+
+
+# synthetic scan
+
+@dataclass
+class Scene:
+    ids: np.ndarray
+    class_of: list
+    class_gray: dict
+    background: int = 60
+    variation: int = 8
+    open_rate: float = 0.004
+    short_rate: float = 0.004
+    noise: int = 3
+
+
+def contact_grays(scene, rows, rng):
+    """Gray level of every contact instance: [stripe][cell row + 2][cell column + 2][contact]."""
+    base = np.array([scene.class_gray[scene.class_of[c]] for c in range(model.CONTACTS)])
+    shape = (4, rows + 4, model.TILES + 4, model.CONTACTS)
+    grays = base + rng.integers(-scene.variation, scene.variation + 1, size=shape)
+    opened = rng.random(shape) < scene.open_rate
+    shorted = rng.random(shape) < scene.short_rate
+    grays = np.where(opened, grays * 2 // 5, grays)
+    grays = np.where(shorted, np.minimum(250, grays + 70), grays)
+    return np.clip(grays, 0, 255)
+
+
+def render(scene, height, true_offset, seed):
+    """Bilinear render: image column x shows map position x + offset, offset in 1/256 pixel."""
+    rng = np.random.default_rng(seed)
+    grays = contact_grays(scene, height // 64 + 1, rng)
+    x = np.arange(model.WIDTH)
+    images = np.zeros((4, height, model.WIDTH), dtype=np.uint8)
+    for y in range(height):
+        offset_x, offset_y = true_offset(y)
+        u = 256 * x + offset_x
+        v = 256 * y + offset_y
+        u0, weight_u = u >> 8, u & 255
+        v0, weight_v = v >> 8, v & 255
+        for s in range(4):
+            def sample(uu, vv):
+                contact = scene.ids[vv % 64, uu % 64]
+                inside = contact < model.CONTACTS
+                gray = grays[s, (vv >> 6) + 2, (uu >> 6) + 2, np.where(inside, contact, 0)]
+                return np.where(inside, gray, scene.background)
+            total = ((256 - weight_u) * (256 - weight_v) * sample(u0, v0)
+                     + weight_u * (256 - weight_v) * sample(u0 + 1, v0)
+                     + (256 - weight_u) * weight_v * sample(u0, v0 + 1)
+                     + weight_u * weight_v * sample(u0 + 1, v0 + 1))
+            line = (total + 32768) >> 16
+            if scene.noise:
+                line = line + rng.integers(-scene.noise, scene.noise + 1, size=model.WIDTH)
+            images[s, y] = np.clip(line, 0, 255)
+    return images
+
+
+def steady(offset_x, offset_y):
+    """Constant true offset, in pixels."""
+    return lambda y: (round(256 * offset_x), round(256 * offset_y))
+
+
+# register writes
+
+def ofs_word(x, y):
+    return ((y & 0x3FF) << 16) | (x & 0x3FF)
+
+
+def ctrl_word(stripe_en=0xF, track_en=False, drift_k=0, class_k=0, cand_all=True):
+    return stripe_en | track_en << 4 | drift_k << 5 | class_k << 8 | cand_all << 11
+
+
+def class_word(mean, open_margin, short_margin):
+    return mean << 16 | open_margin << 8 | short_margin
+
+
+def register_writes(ids, class_of, class_words, ofs, ctrl):
+    writes = []
+    low = None
+    for address, word in enumerate(model.ids_to_map_words(ids)):
+        writes.append((model.REG_MAP_ADDR, address))
+        if word & 0xFFFFFFFF != low:
+            low = word & 0xFFFFFFFF
+            writes.append((model.REG_MAP_LO, low))
+        writes.append((model.REG_MAP_HI, word >> 32))
+    for klass in sorted(class_words):
+        writes.append((model.REG_CLASS_ADDR, klass))
+        writes.append((model.REG_CLASS_DATA, class_words[klass]))
+    for i in range(8):
+        writes.append((model.REG_CLASS_OF + i, sum(class_of[4 * i + j] << (8 * j) for j in range(4))))
+    writes.append((model.REG_OFS, ofs_word(*ofs)))
+    writes.append((model.REG_CTRL, ctrl))
+    return writes
+
+
+# cases
+
+@dataclass
+class Case:
+    name: str
+    scene: Scene
+    lines: int
+    ofs: tuple
+    true_offset: object
+    ctrl: int
+    class_words: dict
+    flush: bool = False
+    seed: int = 1
+    checks: list = field(default_factory=list)
+
+
+def four_classes(first=1):
+    return [first + c // 8 for c in range(model.CONTACTS)]
+
+
+def usual_words(class_of, class_gray, open_margin=40, short_margin=40):
+    return {c: class_word(16 * class_gray[c], open_margin, short_margin) for c in set(class_of)}
+
+
+def usual_scene(ids):
+    class_of = four_classes()
+    gray = {1: 150, 2: 170, 3: 130, 4: 190}
+    return Scene(ids, class_of, gray), usual_words(class_of, gray)
+
+
+def piecewise(points):
+    """True offset in pixels, linear between (line, x, y) points and steady beyond them."""
+    lines = [p[0] for p in points]
+
+    def offset(y):
+        x = np.interp(y, lines, [p[1] for p in points])
+        v = np.interp(y, lines, [p[2] for p in points])
+        return round(256 * x), round(256 * v)
+    return offset
+
+
+def build_cases():
+    cases = []
+
+    scene, words = usual_scene(array_map())
+    cases.append(Case("workload", scene, 192, (0, 0), steady(0.3125, 0.25),
+                      ctrl_word(track_en=True, drift_k=2, class_k=3), words, seed=11,
+                      checks=["no_stalls"]))
+
+    return cases
+
+
+def expect(condition, message):
+    if not condition:
+        raise SystemExit(f"gen_cases: {message}")
+
+
+def write_case(case):
+    folder = CASES_DIR / case.name
+    folder.mkdir(parents=True, exist_ok=True)
+    images = render(case.scene, case.lines, case.true_offset, case.seed)
+    streams = [model.beats_from_image(images[s]) for s in range(4)]
+    writes = register_writes(case.scene.ids, case.scene.class_of, case.class_words, case.ofs, case.ctrl)
+    settings = model.apply_register_writes(writes)
+    result, records, offsets, class_words = model.expectations(settings, streams, case.flush)
+
+    expect(not any(result.marker_errors), f"{case.name}: marker errors")
+    expect(not any(result.skipped_pixels), f"{case.name}: pixels of finished rows")
+    expect(records, f"{case.name}: no records")
+    if "no_stalls" in case.checks:
+        expect(not any(result.stall_cycles), f"{case.name}: bank conflicts {result.stall_cycles}")
+    if "stalls" in case.checks:
+        expect(all(result.stall_cycles), f"{case.name}: no bank conflicts")
+
+    beats = len(streams[0])
+    flags = 1 | (2 if case.flush else 0)
+    info = [beats, len(writes), len(records), result.tile_rows, len(offsets), flags, len(class_words)]
+    model.write_hex(folder / "info.hex", info, 8)
+    model.write_hex(folder / "map.hex", model.ids_to_map_words(case.scene.ids), 16)
+    model.write_hex(folder / "regs.hex", [a << 32 | d for a, d in writes], 11)
+    for s in range(4):
+        model.write_hex(folder / f"pix{s}.hex", [int(b) for b in streams[s]], 9)
+    model.write_hex(folder / "expect_records.hex", records, 16)
+    model.write_hex(folder / "expect_ofs.hex", offsets, 8)
+    model.write_hex(folder / "expect_class.hex", class_words, 7)
+
+    candidates, _ = model.classify(result.records, settings)
+    flagged = sum(c.open or c.short for c in candidates)
+    print(f"{case.name}: {beats} beats, {len(writes)} writes, {len(records)} records "
+          f"({flagged} flagged in drain order), offsets "
+          f"{[(x, y) for x, y in result.offsets]}, stall cycles {result.stall_cycles}, "
+          f"class words {len(class_words)}")
+
+
+def main(names):
+    cases = build_cases()
+    for case in cases:
+        if not names or case.name in names:
+            write_case(case)
+
+
+if __name__ == "__main__":
+    main(sys.argv[1:])
