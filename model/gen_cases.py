@@ -212,6 +212,57 @@ def build_cases():
                       ctrl_word(track_en=True, drift_k=2, class_k=3), words, seed=11,
                       checks=["no_stalls"]))
 
+    scene = Scene(dense_map(), four_classes(), {1: 150, 2: 170, 3: 130, 4: 190})
+    cases.append(Case("dense", scene, 128, (0, 0), steady(0, 0), ctrl_word(class_k=3),
+                      usual_words(scene.class_of, scene.class_gray), seed=12, checks=["no_stalls"]))
+
+    scene, words = usual_scene(array_map())
+    drift = piecewise([(0, 11 / 16, 7 / 16), (63, 0.9, 9 / 16), (191, 1.6, 15 / 16)])
+    cases.append(Case("drift", scene, 192, (11, 7), drift,
+                      ctrl_word(track_en=True, drift_k=1, class_k=3), words, seed=13,
+                      checks=["drift"]))
+
+    scene, words = usual_scene(edge_map())
+    cases.append(Case("edges", scene, 128, (160, -512), steady(10, -32), ctrl_word(class_k=3),
+                      words, flush=True, seed=14))
+    cases.append(Case("edges_neg", scene, 64, (-160, 511), steady(-10, 511 / 16), ctrl_word(class_k=3),
+                      words, flush=True, seed=15))
+
+    class_of = four_classes()
+    class_of[20:23] = [5, 6, 7]
+    gray = {1: 150, 2: 170, 3: 130, 4: 190, 5: 240, 6: 100, 7: 160}
+    scene = Scene(hazard_map(), class_of, gray)
+    cases.append(Case("hazards", scene, 128, (0, 0), steady(0, 0), ctrl_word(class_k=3),
+                      usual_words(class_of, gray), seed=16, checks=["stalls", "saturation"]))
+
+    # Every contact of a class images at one gray level, so the class means after the
+    # scan and the flagged records do not depend on the order of the records. Classes 17
+    # and 42 have a zero margin on the side of their contacts, so the class mean settles
+    # 64 sixteenths short of the contacts' mean and every contact stays flagged, enough to
+    # fill the candidate buffer. Class 5 is flagged open for its first records only, and
+    # class 63 sits exactly on its mean with zero margins.
+    class_of = [5] * 4 + [9] * 4 + [17] * 8 + [42] * 8 + [63] * 8
+    gray = {5: 150, 9: 150, 17: 100, 42: 200, 63: 120}
+    scene = Scene(array_map(), class_of, gray, variation=0, open_rate=0, short_rate=0, noise=0)
+    words = {c: class_word(16 * (64 + 2 * c), c % 32, (3 * c) % 64) for c in range(64)}
+    words.update({5: class_word(16 * 170, 10, 20), 9: class_word(16 * 150, 20, 20),
+                  17: class_word(16 * 160, 0, 20), 42: class_word(16 * 150, 20, 0),
+                  63: class_word(16 * 120, 0, 0)})
+    cases.append(Case("classes", scene, 128, (-512, 0), steady(-32, 0),
+                      ctrl_word(class_k=7, cand_all=False), words, seed=17,
+                      checks=["order_independent", "flags", "many_flags"]))
+
+    scene, words = usual_scene(array_map())
+    cases.append(Case("flush", scene, 64, (511, 200), steady(511 / 16, 12.5), ctrl_word(class_k=3),
+                      words, flush=True, seed=18))
+
+    # The y offset in use goes from 0 to -2 pixels at line 129, so map line 127 of cell
+    # row 1 comes back one line after row 2 has started.
+    scene, words = usual_scene(edge_map())
+    step = piecewise([(0, 0.25, 0.5), (63, 0.25, 0.5), (64, 0.25, -1.5)])
+    cases.append(Case("rowstep", scene, 192, (0, -16), step,
+                      ctrl_word(track_en=True, drift_k=0, class_k=3), words, seed=19,
+                      checks=["rowstep"]))
     return cases
 
 
@@ -235,7 +286,30 @@ def write_case(case):
     if "no_stalls" in case.checks:
         expect(not any(result.stall_cycles), f"{case.name}: bank conflicts {result.stall_cycles}")
     if "stalls" in case.checks:
-        expect(all(result.stall_cycles), f"{case.name}: no bank conflicts")
+        loads = set().union(*(set(load) for load in result.bank_load))
+        expect({2, 4} <= loads, f"{case.name}: bank loads {sorted(loads)}")
+    if "saturation" in case.checks:
+        full = [r for r in result.records if r.count == model.COUNT_MAX]
+        expect(any(r.sum == model.SUM_MAX for r in full), f"{case.name}: no saturated sum")
+        expect(any(r.sum < model.SUM_MAX for r in full), f"{case.name}: no saturated count alone")
+    if "order_independent" in case.checks:
+        expect(class_words, f"{case.name}: class words depend on the record order")
+    if "flags" in case.checks:
+        candidates, _ = model.classify(result.records, settings)
+        expect(any(c.open for c in candidates) and any(c.short for c in candidates),
+               f"{case.name}: open and short flags missing")
+    if "many_flags" in case.checks:
+        candidates, _ = model.classify(result.records, settings)
+        expect(len(candidates) > 600, f"{case.name}: {len(candidates)} flagged records")
+    if "drift" in case.checks:
+        tracked = [case.ofs] + result.offsets
+        expect(any(a[0] >> 4 != b[0] >> 4 for a, b in zip(tracked, tracked[1:])),
+               f"{case.name}: x never crosses a whole pixel")
+        expect(any(y & 15 >= 8 for _, y in result.line_offsets), f"{case.name}: no y fraction of 8/16 or more")
+        expect(tracked[0][1] == 7 and max(y for _, y in tracked) >= 9, f"{case.name}: y does not pass 8/16")
+    if "rowstep" in case.checks:
+        rows = [(y + (o[1] >> 4)) >> 6 for y, o in enumerate(result.line_offsets)]
+        expect(any(b < a for a, b in zip(rows, rows[1:])), f"{case.name}: no backward step across a cell row")
 
     beats = len(streams[0])
     flags = 1 | (2 if case.flush else 0)
