@@ -217,7 +217,7 @@ def build_cases():
                       usual_words(scene.class_of, scene.class_gray), seed=12, checks=["no_stalls"]))
 
     scene, words = usual_scene(array_map())
-    drift = piecewise([(0, 11 / 16, 7 / 16), (63, 0.9, 9 / 16), (191, 1.6, 15 / 16)])
+    drift = piecewise([(0, 11 / 16, 7 / 16), (63, 1.3, 9 / 16), (191, 2.6, 15 / 16)])
     cases.append(Case("drift", scene, 192, (11, 7), drift,
                       ctrl_word(track_en=True, drift_k=1, class_k=3), words, seed=13,
                       checks=["drift"]))

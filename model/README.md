@@ -39,7 +39,7 @@ enables all four stripes with the same number of beats and ends with
 |---|---|---|---|
 | workload | 192 | tracked from (0, 0), `drift_k` 2 | conflict-free map (at most one contact in any 4 columns), true offset (5/16, 4/16) px, no bank conflict at the tracked offset, `cand_all` 1 |
 | dense | 128 | (0, 0) | map ID = 4 (y mod 8) + (x mod 4), four updates on four banks in every beat |
-| drift | 192 | tracked from (11, 7), `drift_k` 1 | true y creeps from 7/16 to 9/16 in tile row 0 and on to 15/16, true x ramps from 11/16 to 1.6 px, so the offset in use crosses a whole pixel in x at line 129 and takes y fractions of 8/16 and more |
+| drift | 192 | tracked from (11, 7), `drift_k` 1 | true y creeps from 7/16 to 9/16 in tile row 0 and on to 15/16, true x ramps from 11/16 to 2.6 px, so the offset in use crosses a whole pixel in x at line 65, the x peak leaves the grid center and y fractions of 8/16 and more are used |
 | edges | 128 | (160, -512) | contacts on all four cell edges, the east partial cell (cell 16) left out, 32 lines above the map |
 | edges_neg | 64 | (-160, 511) | the west partial cell (cell -1) left out, y fraction 15/16 |
 | hazards | 128 | (0, 0) | four updates on one bank in a beat, two on one bank, contacts 2 and 6 (same bank, other word) in consecutive beats, contacts spanning 2, 4 and 16 beats, contact 20 with 1,152 pixels near 240 (count and sum saturate) and contact 21 with 1,152 pixels near 100 (count alone saturates) |
