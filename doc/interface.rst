@@ -94,7 +94,7 @@ bits       name   meaning
 51:50      strp   stripe
 52         open   flagged open
 53         short  flagged short
-63:54      seq    record number since the core reset, wrapping
+63:54      seq    candidate records written before this one since the core reset, wrapping
 =========  =====  ==========================================================
 
 Registers

@@ -214,8 +214,10 @@ larger, or 0 when they are equal. The measured offset is
 
 Sets whose centers differ give no update.
 
-The filter state ``F`` has 8 bits of fraction beyond 1/16 pixel (units of
-1/4,096 pixel, 18 bits signed). An update does
+The measured offset can reach -544 or 528, so it is first clamped to -512
+and 511, the range of ``ofs_``. The filter state ``F`` has 8 bits of fraction
+beyond 1/16 pixel (units of 1/4,096 pixel, 18 bits signed), and the clamp keeps
+it within that range. An update does
 ``F = F + (((m << 8) - F) >>> k)`` with ``k`` = ``drift_k`` (0 to 7), and the
 offset driven on ``ofs_`` is ``(F + 128) >>> 8`` clamped to -512 and 511. So a
 steady measurement is followed to within 1/16 pixel. With tracking off, ``F``

@@ -243,6 +243,7 @@ class DriftFilter:
         self.state = offset << 8
 
     def update(self, measured, k):
+        measured = max(OFS_MIN, min(OFS_MAX, measured))
         self.state += ((measured << 8) - self.state) >> k
         limit = 1 << (FILTER_BITS - 1)
         if not -limit <= self.state < limit:
