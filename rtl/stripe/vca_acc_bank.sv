@@ -190,6 +190,9 @@ module vca_acc_bank
     if (rst_n && push && !record_pop) begin
       assert (!queue_full);
     end
+    if (rst_n && update_valid) begin
+      assert (!drain_enable[update_parity]);
+    end
   end
 
   // Every drain issued holds a credit until its entry is found empty or has

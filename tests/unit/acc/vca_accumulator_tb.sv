@@ -244,6 +244,8 @@ module vca_accumulator_tb;
   localparam int PATTERN_CONFLICT = 2;
   localparam int PATTERN_SATURATE = 3;
   localparam int PATTERN_PAIR = 4;
+  localparam int PATTERN_EMPTY = 5;
+  localparam int PATTERN_SINGLE = 6;
 
   function automatic int chance(int percent);
     return ($urandom_range(99) < percent) ? 1 : 0;
@@ -297,6 +299,16 @@ module vca_accumulator_tb;
           contact = (j == 0) ? 5 : (chance(50) ? 9 : $urandom_range(31));
           keep = (j == 0) ? 1 : chance(50);
         end
+        PATTERN_EMPTY: begin
+          column = $urandom_range(15);
+          contact = $urandom_range(31);
+          keep = 0;
+        end
+        PATTERN_SINGLE: begin
+          column = 3;
+          contact = 5;
+          keep = (j == 0) ? 1 : 0;
+        end
         default: begin
           column = chance(75) ? base_column : $urandom_range(15);
           contact = chance(50) ? pool[$urandom_range(2)] : $urandom_range(31);
@@ -328,10 +340,10 @@ module vca_accumulator_tb;
       if (roll < 60) step = 0;
       else if (roll < 120) step = -1;
       else if (roll < 150) step = -($urandom_range(3) + 2);
-      else if (roll < 190) step = 2;
-      else if (roll < 200) step = $urandom_range(5) + 3;
-      else if (roll < 206) step = $urandom_range(200) + 64;
-      else if (roll < 210) step = -($urandom_range(300) + 70);
+      else if (roll < 160) step = -($urandom_range(3) + 9);
+      else if (roll < 200) step = 2;
+      else if (roll < 210) step = $urandom_range(5) + 3;
+      else if (roll < 216) step = $urandom_range(200) + 64;
     end
     return wrap_line(map_line + step);
   endfunction
@@ -357,25 +369,57 @@ module vca_accumulator_tb;
           break;
         end
       end
+      // An occasional line of a much older row, after which the scan goes on
+      // where it was.
+      if (jitter && $urandom_range(999) < 5) begin
+        int older;
+        older = wrap_line(map_line - 70 - $urandom_range(300));
+        for (int beat = 0; beat < beats; beat++) begin
+          items.push_back(make_beat(pattern, older, beat, beats, beat == 0));
+        end
+      end
       map_line = next_line(map_line, jitter);
+    end
+  endfunction
+
+  function automatic void push_line(int pattern, int map_line, int beats);
+    for (int beat = 0; beat < beats; beat++) begin
+      items.push_back(make_beat(pattern, map_line, beat, beats, beat == 0));
     end
   endfunction
 
   // hazards: both entries of one word and one contact in consecutive beats
   function automatic void push_pairs();
-    int map_line;
     int sequence_lines[$];
     for (int k = 0; k < 24; k++) sequence_lines.push_back((k % 2 == 0) ? 64 : 63);
     for (int k = 0; k < 16; k++) sequence_lines.push_back((k % 2 == 0) ? 65 + k / 2 : 64 + k / 2);
     for (int k = 0; k < 24; k++) sequence_lines.push_back(72 + k);
     for (int k = 0; k < 70; k++) sequence_lines.push_back(96 + k);
     foreach (sequence_lines[i]) begin
-      int beats;
-      beats = $urandom_range(3, 1);
-      for (int beat = 0; beat < beats; beat++) begin
-        items.push_back(make_beat(PATTERN_PAIR, sequence_lines[i], beat, beats, beat == 0));
-      end
+      push_line(PATTERN_PAIR, sequence_lines[i], $urandom_range(3, 1));
     end
+  endfunction
+
+  // Row R-1 still takes lines up to line 7 of row R and is finished by the
+  // first line start at line 8.
+  function automatic void push_finish_edge();
+    for (int line = 60; line < 72; line++) push_line(PATTERN_PAIR, line, $urandom_range(3, 1));
+    push_line(PATTERN_PAIR, 63, 2);
+    push_line(PATTERN_PAIR, 71, 1);
+    push_line(PATTERN_PAIR, 62, 2);
+    push_line(PATTERN_PAIR, 72, 2);
+    push_line(PATTERN_PAIR, 63, 2);
+    push_line(PATTERN_PAIR, 73, 2);
+  endfunction
+
+  // The only entry of row R-1 comes in the last beat before the line start
+  // that finishes it, so the finish overtakes the update in the pipeline.
+  function automatic void push_last_update();
+    push_line(PATTERN_EMPTY, 63, 2);
+    push_line(PATTERN_EMPTY, 64, 2);
+    push_line(PATTERN_SINGLE, 63, 1);
+    push_line(PATTERN_PAIR, 72, 2);
+    for (int line = 73; line < 80; line++) push_line(PATTERN_PAIR, line, 2);
   endfunction
 
   // driver and monitor
@@ -595,6 +639,14 @@ module vca_accumulator_tb;
         push_control(ITEM_IDLE, 0);
         push_control(ITEM_DRAIN_RATE, 100);
         push_pairs();
+        for (int k = 0; k < 4; k++) begin
+          push_control(ITEM_FLUSH, 0);
+          if (k % 2 == 0) push_control(ITEM_IDLE, 0);
+          push_finish_edge();
+          push_control(ITEM_FLUSH, 0);
+          if (k % 2 == 1) push_control(ITEM_IDLE, 0);
+          push_last_update();
+        end
         run_items();
       end
       "saturate": begin
