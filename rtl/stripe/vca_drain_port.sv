@@ -1,6 +1,8 @@
-// Output register of the drain stream. drn_ready arrives through the partition's input
-// register, so a record moves in a cycle where drn_valid is 1 and drn_ready was 1 in the
-// cycle before.
+// Output register of the drain stream, with a skid register behind it. A record moves in a
+// cycle where drn_valid and drn_ready are both 1. drn_ready therefore goes straight into
+// this register's next-state logic instead of through an input register: with both ready
+// and valid registered, a record could not move in the cycle that both are 1. The skid
+// register keeps the accumulator's ready a register of its own.
 module vca_drain_port (
   input  logic        clk,
   input  logic        reset,
@@ -12,21 +14,33 @@ module vca_drain_port (
   output logic [37:0] out_data
 );
 
-  assign in_ready = ~out_valid | out_ready;
+  logic        skid_valid;
+  logic [37:0] skid_data;
+  logic        in_take;
+  logic        out_free;
+
+  assign in_ready = ~skid_valid;
+  assign in_take = in_valid & ~skid_valid;
+  assign out_free = ~out_valid | out_ready;
 
   always_ff @(posedge clk) begin
     if (reset) begin
       out_valid <= 1'b0;
-    end else if (in_valid && in_ready) begin
-      out_valid <= 1'b1;
-    end else if (out_ready) begin
-      out_valid <= 1'b0;
+      skid_valid <= 1'b0;
+    end else if (out_free) begin
+      out_valid <= skid_valid | in_take;
+      skid_valid <= 1'b0;
+    end else if (in_take) begin
+      skid_valid <= 1'b1;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (in_valid && in_ready) begin
-      out_data <= in_data;
+    if (out_free) begin
+      out_data <= skid_valid ? skid_data : in_data;
+    end
+    if (in_take && !out_free) begin
+      skid_data <= in_data;
     end
   end
 

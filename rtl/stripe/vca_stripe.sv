@@ -1,5 +1,6 @@
 // Stripe partition. Every input from the top is registered once here and every output to
-// the top comes from a register, except the pixel port, which the top drives from its pins.
+// the top comes from a register. The pixel port, cfg_hold and drn_ready go into their
+// registers (beat register, pix_ready, drain output) through a few gates instead.
 // The front end (ingress, row buffers, resampler, map fetch) feeds the contact accumulator;
 // the shift correlator works on the raw beats beside it.
 module vca_stripe
@@ -58,7 +59,6 @@ module vca_stripe
   logic        cfg_map_we_q;
   logic [8:0]  cfg_map_addr_q;
   logic [63:0] cfg_map_data_q;
-  logic        drn_ready_q;
 
   always_ff @(posedge clk) begin
     rst_n_q <= rst_n;
@@ -71,12 +71,10 @@ module vca_stripe
       cfg_en_q <= 1'b0;
       cfg_flush_q <= 1'b0;
       cfg_map_we_q <= 1'b0;
-      drn_ready_q <= 1'b0;
     end else begin
       cfg_en_q <= cfg_en;
       cfg_flush_q <= cfg_flush;
       cfg_map_we_q <= cfg_map_we;
-      drn_ready_q <= drn_ready;
     end
     ofs_x_q <= ofs_x;
     ofs_y_q <= ofs_y;
@@ -303,7 +301,7 @@ module vca_stripe
     .in_ready  (acc_drain_ready),
     .in_data   (acc_drain_data),
     .out_valid (drn_valid),
-    .out_ready (drn_ready_q),
+    .out_ready (drn_ready),
     .out_data  (drn_data)
   );
 

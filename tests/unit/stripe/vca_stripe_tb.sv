@@ -147,7 +147,6 @@ module vca_stripe_tb;
   longint kept_gray;
   longint drained_count;
   longint drained_sum;
-  bit     drain_ready_last;
   int     row_skips;
 
   // correlator side
@@ -336,16 +335,24 @@ module vca_stripe_tb;
     end
   end
 
-  // drain stream: drn_ready acts one cycle late
+  // drain stream; a record waits with valid and data stable until drn_ready
+  bit                 drain_waiting;
+  logic [DRAIN_W-1:0] drain_waiting_data;
+
   always @(posedge clk) begin
+    if (checking && drain_waiting && (!drn_valid || drn_data != drain_waiting_data)) begin
+      $display("ERROR %0d: drain record withdrawn or changed before drn_ready", cycle);
+      errors++;
+    end
+    drain_waiting <= drn_valid & ~drn_ready;
+    drain_waiting_data <= drn_data;
     if (checking && sts_row_skip) begin
       row_skips++;
     end
-    if (checking && drn_valid && drain_ready_last) begin
+    if (checking && drn_valid && drn_ready) begin
       drained_count = drained_count + drn_data[9:0];
       drained_sum = drained_sum + drn_data[27:10];
     end
-    drain_ready_last <= drn_ready;
   end
 
   always @(negedge clk) begin
