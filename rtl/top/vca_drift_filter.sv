@@ -1,8 +1,10 @@
 // Offset filter along one axis and the offset output register.
 // F (units of 1/4,096 pixel) moves by ((m << 8) - F) >>> k toward the measured
-// offset m = 16 * base + d. Because d << 8 is a multiple of 2^k, we split the
-// step into ((base << 12) - F) >>> k, formed while the fit runs, and
-// d << (8 - k), added in the one cycle after the fit.
+// offset m = 16 * base + d, clamped to -512 and 511. Because d << 8 is a
+// multiple of 2^k, we split the step into ((base << 12) - F) >>> k, formed
+// while the fit runs, and d << (8 - k), added in the one cycle after the fit.
+// The step toward the clamp value on the side of base is formed alongside, and
+// a compare of d against the room left by 16 * base picks it.
 module vca_drift_filter #(
   parameter int BW = 8
 ) (
@@ -18,31 +20,74 @@ module vca_drift_filter #(
   output logic [9:0]           ofs
 );
 
-  // 19 bits hold every value between a loaded offset and 16 * 35 pixels << 8
-  localparam int FW = 19;
+  localparam int FW = 18;
   localparam int PW = FW + 2;
+  localparam int MW = BW + 5;
 
   logic signed [FW-1:0] state;
-  logic signed [PW-1:0] gap;
-  logic signed [PW-1:0] target;
-  logic [2:0]           k_held;
-  logic signed [PW-1:0] step;
-  logic signed [PW-1:0] next_state;
-  logic signed [FW-8:0] rounded;
 
-  // distance to the grid position, then the part of the step without d
+  // distances to the grid position and to the clamp value
+  logic                 upper;
+  logic signed [MW-1:0] grid;
+  logic signed [MW-1:0] clamp_value;
+  logic signed [PW-1:0] gap;
+  logic signed [PW-1:0] clamp_gap;
+  logic signed [MW-1:0] room;
+  logic                 upper_held;
+
+  assign grid = MW'(base) <<< 4;
+
+  always_comb begin
+    if (base >= 0) begin
+      clamp_value = MW'(511);
+    end else begin
+      clamp_value = -MW'(512);
+    end
+  end
+
   always_ff @(posedge clk) begin
-    gap <= signed'(PW'(base) <<< 12) - PW'(state);
+    gap <= (PW'(base) <<< 12) - PW'(state);
+    clamp_gap <= (PW'(clamp_value) <<< 8) - PW'(state);
+    room <= clamp_value - grid;
+    upper <= base >= 0;
+  end
+
+  // the steps without d
+  logic signed [PW-1:0] target;
+  logic signed [PW-1:0] clamp_target;
+  logic signed [MW-1:0] limit;
+  logic [2:0]           k_held;
+
+  always_ff @(posedge clk) begin
     target <= PW'(state) + (gap >>> drift_k);
+    clamp_target <= PW'(state) + (clamp_gap >>> drift_k);
+    limit <= room;
+    upper_held <= upper;
     k_held <= drift_k;
   end
+
+  // update
+  logic signed [PW-1:0] step;
+  logic signed [MW-1:0] measured;
+  logic                 clamped;
+  logic signed [PW-1:0] next_state;
 
   always_comb begin
     step = signed'(PW'({fraction, 8'd0} >> k_held));
     if (negative) begin
+      measured = -MW'(fraction);
       next_state = target - step;
     end else begin
+      measured = MW'(fraction);
       next_state = target + step;
+    end
+    if (upper_held) begin
+      clamped = measured > limit;
+    end else begin
+      clamped = measured < limit;
+    end
+    if (clamped) begin
+      next_state = clamp_target;
     end
   end
 
@@ -50,24 +95,18 @@ module vca_drift_filter #(
     if (!rst_n) begin
       state <= '0;
     end else if (load) begin
-      state <= FW'(signed'({load_value, 8'd0}));
+      state <= signed'({load_value, 8'd0});
     end else if (update) begin
       state <= FW'(next_state);
     end
   end
 
-  // output register
-  assign rounded = (FW-7)'((state + 19'sd128) >>> 8);
-
+  // F stays within -512 << 8 and 511 << 8, so the rounded offset needs no clamp
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       ofs <= '0;
-    end else if (rounded > 12'sd511) begin
-      ofs <= 10'd511;
-    end else if (rounded < -12'sd512) begin
-      ofs <= 10'h200;
     end else begin
-      ofs <= 10'(rounded);
+      ofs <= 10'((state + 18'sd128) >>> 8);
     end
   end
 
