@@ -7,7 +7,7 @@ build=$root/build/unit/acc
 mkdir -p "$build"
 
 verilator --binary --timing --assert -j 2 -Wno-fatal -Wno-lint -Wno-style \
-  --x-assign unique --x-initial unique \
+  --x-assign unique --x-initial unique -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0" \
   --top-module vca_accumulator_tb --Mdir "$build/obj" -o vca_accumulator_tb \
   "$root/rtl/vca_pkg.sv" \
   "$root/rtl/lib/vca_regfile_128x64.sv" \
