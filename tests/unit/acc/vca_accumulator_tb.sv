@@ -427,6 +427,14 @@ module vca_accumulator_tb;
       push_line(PATTERN_PAIR, 73, 2);
     endfunction
 
+    // The first beat after a flush carries no line start, and is taken as
+    // one.
+    function void push_headless_line(int map_line);
+      for (int beat = 0; beat < 3; beat++) begin
+        items.push_back(make_beat(PATTERN_PAIR, map_line, beat, 3, 1'b0));
+      end
+    endfunction
+
     // The only entry of row R-1 comes in the last beat before the line start
     // that finishes it, so the finish overtakes the update in the pipeline.
     function void push_last_update();
@@ -653,6 +661,9 @@ module vca_accumulator_tb;
           generator.push_control(ITEM_FLUSH, 0);
           if (k % 2 == 1) generator.push_control(ITEM_IDLE, 0);
           generator.push_last_update();
+          generator.push_control(ITEM_FLUSH, 0);
+          generator.push_headless_line(130 + k);
+          generator.push_line(PATTERN_PAIR, 131 + k, 2);
         end
       end
       "saturate": begin
