@@ -1,10 +1,9 @@
-// One accumulator bank: a 128 x 64 register file with a one-cycle
+// One accumulator bank, a 128 x 64 register file with a one-cycle
 // read-modify-write. Each word holds one contact of one column for both
-// cell-row parities. A pixel update adds into its own entry and may drain the
-// other one when that row is finished; in cycles with no update a sweep drains
-// the finished parity word by word. Drained entries go to a short queue, and
-// drains are issued only against a queue credit so that the queue never
-// overflows.
+// cell-row parities. A pixel update adds into its own entry and drains the
+// other one when that row is finished, and cycles with no update sweep the
+// finished parity word by word. Drained entries wait in a short queue, and a
+// drain is issued only against a queue credit, so the queue never overflows.
 module vca_acc_bank
   import vca_pkg::*;
 #(

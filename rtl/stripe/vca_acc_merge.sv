@@ -1,8 +1,8 @@
-// Merge stage of the accumulator: pixels of one beat with the same column and
-// contact become one update led by the first of them. The key compares and
-// bank selects are made on the decide stage and registered here, and the
-// merged sums, counts and the number of extra bank cycles of the beat leave
-// toward the issue stage.
+// Merge stage of the accumulator. Pixels of one beat with the same column and
+// contact become one update, led by the first of them. The key compares and
+// bank selects are made on the decide stage and registered here. The merged
+// sums and counts and the number of extra bank cycles of the beat go on to
+// the issue stage.
 module vca_acc_merge (
   input  logic            clk,
   input  logic            rst_n,

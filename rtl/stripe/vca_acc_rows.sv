@@ -1,9 +1,9 @@
 // Cell-row state of the accumulator. Each parity is free, open or finished.
-// At every line start the beat's row is compared with the newest row by
-// modular difference: rows that fall out of the window are finished, a new
-// row waits until its parity is free, and the line's target is kept for the
-// rest of the line. A finished parity becomes free when none of its entries
-// holds a count, which is tracked by one occupancy counter per parity.
+// At every line start we compare the beat's row with the newest row by
+// modular difference, finish the rows that leave the window and hold a new
+// row until its parity is free. The line's target is kept for its other
+// beats. A finished parity becomes free once its occupancy counter, the
+// number of its entries with a count, is back at zero.
 module vca_acc_rows
   import vca_pkg::*;
 (

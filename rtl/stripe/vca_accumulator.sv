@@ -1,15 +1,15 @@
-// Contact accumulator of a stripe. Beats pass a skid register, the row
-// decision, the merge of equal contacts and the issue stage, which gives each
-// of the four banks one update per cycle; the banks add in a one-cycle
-// read-modify-write with forwarding. Finished cell rows are drained on the
-// back of pixel updates and by a sweep in free bank cycles, through one queue
-// per bank and a round-robin choice into the drain FIFO.
+// Contact accumulator of a stripe. Each beat passes a skid register, the row
+// decision, the merge of equal contacts and the issue stage, which hands every
+// bank one update per cycle. The four banks add in a one-cycle
+// read-modify-write with forwarding. Finished cell rows drain on the back of
+// pixel updates and by a sweep of free bank cycles, through a queue per bank
+// into the drain FIFO.
 module vca_accumulator
   import vca_pkg::*;
 (
   input  logic        clk,
   input  logic        rst_n,
-  input  logic        scan_en,
+  input  logic        scan_en,   // unused, the accumulator has no clock gate
 
   input  logic        beat_valid,
   output logic        beat_ready,

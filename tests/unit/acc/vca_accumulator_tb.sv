@@ -271,7 +271,7 @@ module vca_accumulator_tb;
       item = '0;
       item.kind = kind;
       item.argument = 8'(argument);
-      generator.items.push_back(item);
+      items.push_back(item);
     endfunction
 
     function item_t make_beat(int pattern, int map_line, int beat, int beats, bit line_start);
@@ -371,7 +371,7 @@ module vca_accumulator_tb;
       for (int line = 0; line < lines; line++) begin
         beats = $urandom_range(beats_high, beats_low);
         for (int beat = 0; beat < beats; beat++) begin
-          generator.items.push_back(make_beat(pattern, map_line, beat, beats, beat == 0));
+          items.push_back(make_beat(pattern, map_line, beat, beats, beat == 0));
           if (flush_permille > 0 && $urandom_range(999) < flush_permille) begin
             push_control(ITEM_FLUSH, 0);
             if (chance(30)) push_control(ITEM_IDLE, 0);
@@ -390,7 +390,7 @@ module vca_accumulator_tb;
           int older;
           older = wrap_line(map_line - 70 - $urandom_range(300));
           for (int beat = 0; beat < beats; beat++) begin
-            generator.items.push_back(make_beat(pattern, older, beat, beats, beat == 0));
+            items.push_back(make_beat(pattern, older, beat, beats, beat == 0));
           end
         end
         map_line = next_line(map_line, jitter);
@@ -399,7 +399,7 @@ module vca_accumulator_tb;
 
     function void push_line(int pattern, int map_line, int beats);
       for (int beat = 0; beat < beats; beat++) begin
-        generator.items.push_back(make_beat(pattern, map_line, beat, beats, beat == 0));
+        items.push_back(make_beat(pattern, map_line, beat, beats, beat == 0));
       end
     endfunction
 
