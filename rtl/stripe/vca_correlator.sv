@@ -1,8 +1,7 @@
 // Shift correlator. Each raw beat gives N_SHIFT masked sums of its four pixels, which add
-// into a working register for the tile being scanned. When the next tile begins, the
-// working sums go back to their tile group and the next tile's sums, fetched one tile
-// ahead, take their place. After the last beat of a tile in line 63 the sums go out on
-// corr_ and the group is written back as zero.
+// into the tile group of the tile being scanned. The sixteen tile groups rotate by one
+// place at every tile change, so the working group is always the same one. After the last
+// beat of a tile in line 63 the sums go out on corr_ and the tile comes back as zero.
 module vca_correlator
   import vca_pkg::*;
 (
@@ -120,44 +119,67 @@ module vca_correlator
     part_center_y <= center_y[beat_line[6]];
   end
 
-  // working sums
-  logic                            switch_tile;
-  logic [N_SHIFT-1:0][SUM_W-1:0]   work;
-  logic [N_SHIFT-1:0][SUM_W-1:0]   work_next;
-  logic [N_SHIFT-1:0][SUM_W-1:0]   ahead;
-  logic [N_SHIFT-1:0][SUM_W-1:0]   ahead_next;
-  logic                            work_valid;
-  logic                            work_done;
-  logic [3:0]                      work_tile;
-  logic [5:0]                      work_center_x;
-  logic [5:0]                      work_center_y;
-  logic                            output_pending;
-  logic                            work_clock;
-  logic                            ahead_clock;
+  // Tile groups form a ring. Group 0 holds the tile being scanned and group 1 the next
+  // one. When a tile ends, every group moves down one place and the finished tile goes to
+  // group 15, so no group is ever read through a multiplexer. A valid bit travels with each
+  // group, and a group whose bit is 0 counts as zero, which clears the ring without
+  // touching its data.
+  logic [N_SHIFT*SUM_W-1:0]      ring [TILES];
+  logic [TILES-1:0]              ring_valid;
+  logic [N_SHIFT-1:0][SUM_W-1:0] work;
+  logic [N_SHIFT-1:0][SUM_W-1:0] next_tile;
+  logic [N_SHIFT-1:0][SUM_W-1:0] work_next;
+  logic [N_SHIFT*SUM_W-1:0]      work_in;
+  logic                          switch_tile;
+  logic                          work_done;
+  logic [3:0]                    work_tile;
+  logic [5:0]                    work_center_x;
+  logic [5:0]                    work_center_y;
+  logic                          output_pending;
 
   assign switch_tile = part_valid & part_first;
+  assign work = ring[0];
+  assign next_tile = ring_valid[1] ? ring[1] : '0;
 
   always_comb begin
     for (int s = 0; s < N_SHIFT; s++) begin
-      work_next[s] = (switch_tile ? ahead[s] : work[s]) + SUM_W'(part_sum[s]);
+      work_next[s] = (switch_tile ? next_tile[s] : work[s]) + SUM_W'(part_sum[s]);
     end
   end
 
-  vca_clock_gate u_work_gate (
-    .clk       (clk),
-    .enable    (part_valid | restart),
-    .reset     (reset),
-    .scan_en   (scan_en),
-    .gated_clk (work_clock)
+  assign work_in = clear ? '0 : work_next;
+
+  vca_corr_group u_work (
+    .clk      (clk),
+    .enable   (part_valid | restart),
+    .reset    (reset),
+    .scan_en  (scan_en),
+    .data_in  (work_in),
+    .data_out (ring[0])
   );
 
-  always_ff @(posedge work_clock) begin
-    work <= clear ? '0 : work_next;
+  for (genvar g = 1; g < TILES; g++) begin : g_group
+    vca_corr_group u_group (
+      .clk      (clk),
+      .enable   (switch_tile),
+      .reset    (reset),
+      .scan_en  (scan_en),
+      .data_in  (ring[(g + 1) % TILES]),
+      .data_out (ring[g])
+    );
+  end
+
+  // a tile that has gone out on corr_ comes back as zero
+  always_ff @(posedge clk) begin
+    if (clear) begin
+      ring_valid <= '0;
+    end else if (switch_tile) begin
+      ring_valid <= {ring_valid[0] & ~work_done, ring_valid[TILES-1:2], 1'b1};
+    end
   end
 
   always_ff @(posedge clk) begin
     if (clear) begin
-      work_valid <= 1'b0;
       work_done <= 1'b0;
       work_tile <= '0;
       work_center_x <= '0;
@@ -166,48 +188,12 @@ module vca_correlator
     end else begin
       output_pending <= part_valid & part_output;
       if (part_valid) begin
-        work_valid <= 1'b1;
         work_done <= part_output;
         work_tile <= part_tile;
         work_center_x <= part_center_x;
         work_center_y <= part_center_y;
       end
     end
-  end
-
-  // tile groups
-  logic [N_SHIFT*SUM_W-1:0] group_data [TILES];
-  logic [N_SHIFT*SUM_W-1:0] write_back;
-  logic [3:0]               ahead_tile;
-
-  // a tile that has gone out on corr_ is written back as zero
-  assign write_back = (clear | work_done) ? '0 : work;
-  assign ahead_tile = part_tile + 4'd1;
-
-  for (genvar g = 0; g < TILES; g++) begin : g_group
-    vca_corr_group u_group (
-      .clk      (clk),
-      .enable   ((switch_tile & work_valid & (work_tile == 4'(g))) | restart),
-      .reset    (reset),
-      .scan_en  (scan_en),
-      .data_in  (write_back),
-      .data_out (group_data[g])
-    );
-  end
-
-  // the next tile's sums, read while the current tile is scanned
-  assign ahead_next = clear ? '0 : group_data[ahead_tile];
-
-  vca_clock_gate u_ahead_gate (
-    .clk       (clk),
-    .enable    (switch_tile | restart),
-    .reset     (reset),
-    .scan_en   (scan_en),
-    .gated_clk (ahead_clock)
-  );
-
-  always_ff @(posedge ahead_clock) begin
-    ahead <= ahead_next;
   end
 
   // output registers
