@@ -79,7 +79,9 @@ module vca_registers #(
     .sync_out (core_ready_sync)
   );
 
-  // A mailbox post is taken only while STATUS.busy reads 0.
+  // STATUS.busy also covers a core that is in reset or not yet ready, but a
+  // post is refused only while the mailbox holds an earlier one, so that a
+  // word posted during a core reset is written once the core is up.
   assign busy = mbox_busy || !core_ready_sync;
 
   assign write = access_valid && access_write;
@@ -109,13 +111,13 @@ module vca_registers #(
       if (access_addr == ADDR_MAP_LO) begin
         map_lo <= access_wdata;
       end
-      if (access_addr == ADDR_MAP_HI && !busy) begin
+      if (access_addr == ADDR_MAP_HI && !mbox_busy) begin
         map_hi <= access_wdata;
       end
       if (access_addr == ADDR_CLASS_ADDR) begin
         class_addr <= access_wdata[5:0];
       end
-      if (access_addr == ADDR_CLASS_DATA && !busy) begin
+      if (access_addr == ADDR_CLASS_DATA && !mbox_busy) begin
         class_data <= access_wdata[27:0];
       end
       for (int i = 0; i < 8; i++) begin
@@ -149,10 +151,10 @@ module vca_registers #(
     mbox_kind = KIND_MAP;
     mbox_addr = map_addr;
     mbox_data = {access_wdata, map_lo};
-    if (write && !busy && access_addr == ADDR_MAP_HI) begin
+    if (write && !mbox_busy && access_addr == ADDR_MAP_HI) begin
       mbox_post = 1'b1;
     end
-    if (write && !busy && access_addr == ADDR_CLASS_DATA) begin
+    if (write && !mbox_busy && access_addr == ADDR_CLASS_DATA) begin
       mbox_post = 1'b1;
       mbox_kind = KIND_CLASS;
       mbox_addr = {3'b000, class_addr};

@@ -300,7 +300,7 @@ module ring_tb;
     // request n - 1 sits in the arrival stage now
     sent[0] = sent[1];
     judged[0] = judged[1];
-    busy_seen[0] = u_regs.busy;
+    busy_seen[0] = u_regs.mbox_busy;
     if (queue_in.size() != 0) begin
       sent[1] = queue_in.pop_front();
     end else if ($urandom_range(1, 100) <= random_percent) begin
@@ -552,6 +552,24 @@ module ring_tb;
           || class_writes[class_writes.size() - 1] !== {6'(offset % 64), 28'(offset * 1234567)}) begin
         fail($sformatf("class write cut by a core reset at offset %0d did not land", offset));
       end
+    end
+
+    // a post made while the core is in reset is written once the core is up
+    wait_not_busy();
+    class_writes.delete();
+    fork
+      core_reset_pulse(200);
+      begin
+        ring_idle(6);
+        ring_write(12'h009, 32'd21);
+        ring_write(12'h00A, 32'h0123_4567);
+      end
+    join
+    ring_idle(4);
+    wait_not_busy();
+    checks++;
+    if (class_writes.size() != 1 || class_writes[0] !== {6'd21, 28'h123_4567}) begin
+      fail($sformatf("class word posted during a core reset: %0d writes", class_writes.size()));
     end
 
     // ring reset during a mailbox write: busy falls, and the next post works
