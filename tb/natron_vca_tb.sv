@@ -1,0 +1,1237 @@
+// Top-level testbench of natron_vca
+`timescale 1ns / 1ps
+
+module natron_vca_tb;
+  import vca_tb_pkg::*;
+
+  localparam longint NEVER = 64'h7FFF_FFFF_FFFF_FFFF;
+  localparam real RING_PERIOD_NS = 8.0;
+
+  // clocks
+  real clk_period_ns = 0.943;
+  real ring_phase_ns = 3.317;
+  logic clk = 0;
+  logic ring_clk = 0;
+
+  initial begin
+    real high_ns;
+    void'($value$plusargs("period_ns=%f", clk_period_ns));
+    high_ns = $floor(clk_period_ns * 500.0) / 1000.0;
+    forever begin
+      clk = 1;
+      #(high_ns);
+      clk = 0;
+      #(clk_period_ns - high_ns);
+    end
+  end
+
+  initial begin
+    void'($value$plusargs("ring_phase_ns=%f", ring_phase_ns));
+    #(ring_phase_ns);
+    forever begin
+      ring_clk = 1;
+      #(RING_PERIOD_NS / 2.0);
+      ring_clk = 0;
+      #(RING_PERIOD_NS / 2.0);
+    end
+  end
+
+  // design under test
+  logic        rst_n = 0;
+  logic        ring_rst_n = 0;
+  logic [3:0][31:0] pix_data;
+  logic [3:0]  pix_valid;
+  logic [3:0]  pix_ready;
+  logic [3:0]  pix_line;
+  logic [3:0]  pix_tile;
+  logic [63:0] cand_data;
+  logic        cand_valid;
+  logic        cand_ready;
+  logic        ring_in_valid;
+  logic        ring_in_write;
+  logic        ring_in_ack;
+  logic [15:0] ring_in_addr;
+  logic [31:0] ring_in_data;
+  logic        ring_out_valid;
+  logic        ring_out_write;
+  logic        ring_out_ack;
+  logic [15:0] ring_out_addr;
+  logic [31:0] ring_out_data;
+  logic [19:0] scan_out;
+
+  natron_vca dut (
+    .clk            (clk),
+    .ring_clk       (ring_clk),
+    .rst_n          (rst_n),
+    .ring_rst_n     (ring_rst_n),
+    .pix0_data      (pix_data[0]),
+    .pix0_valid     (pix_valid[0]),
+    .pix0_ready     (pix_ready[0]),
+    .pix0_line      (pix_line[0]),
+    .pix0_tile      (pix_tile[0]),
+    .pix1_data      (pix_data[1]),
+    .pix1_valid     (pix_valid[1]),
+    .pix1_ready     (pix_ready[1]),
+    .pix1_line      (pix_line[1]),
+    .pix1_tile      (pix_tile[1]),
+    .pix2_data      (pix_data[2]),
+    .pix2_valid     (pix_valid[2]),
+    .pix2_ready     (pix_ready[2]),
+    .pix2_line      (pix_line[2]),
+    .pix2_tile      (pix_tile[2]),
+    .pix3_data      (pix_data[3]),
+    .pix3_valid     (pix_valid[3]),
+    .pix3_ready     (pix_ready[3]),
+    .pix3_line      (pix_line[3]),
+    .pix3_tile      (pix_tile[3]),
+    .cand_data      (cand_data),
+    .cand_valid     (cand_valid),
+    .cand_ready     (cand_ready),
+    .ring_in_valid  (ring_in_valid),
+    .ring_in_write  (ring_in_write),
+    .ring_in_ack    (ring_in_ack),
+    .ring_in_addr   (ring_in_addr),
+    .ring_in_data   (ring_in_data),
+    .ring_out_valid (ring_out_valid),
+    .ring_out_write (ring_out_write),
+    .ring_out_ack   (ring_out_ack),
+    .ring_out_addr  (ring_out_addr),
+    .ring_out_data  (ring_out_data),
+    .ring_id        (NODE),
+    .scan_en        (1'b0),
+    .scan_in        (20'b0),
+    .scan_out       (scan_out)
+  );
+
+  // stimulus and monitors
+  vca_tb_ring u_ring (
+    .ring_clk   (ring_clk),
+    .ring_rst_n (ring_rst_n),
+    .in_valid   (ring_in_valid),
+    .in_write   (ring_in_write),
+    .in_ack     (ring_in_ack),
+    .in_addr    (ring_in_addr),
+    .in_data    (ring_in_data),
+    .out_valid  (ring_out_valid),
+    .out_write  (ring_out_write),
+    .out_ack    (ring_out_ack),
+    .out_addr   (ring_out_addr),
+    .out_data   (ring_out_data)
+  );
+
+  vca_tb_pixel #(.STRIPE(0)) u_pixel0 (
+    .clk (clk), .data (pix_data[0]), .valid (pix_valid[0]), .line (pix_line[0]), .tile (pix_tile[0]), .ready (pix_ready[0])
+  );
+  vca_tb_pixel #(.STRIPE(1)) u_pixel1 (
+    .clk (clk), .data (pix_data[1]), .valid (pix_valid[1]), .line (pix_line[1]), .tile (pix_tile[1]), .ready (pix_ready[1])
+  );
+  vca_tb_pixel #(.STRIPE(2)) u_pixel2 (
+    .clk (clk), .data (pix_data[2]), .valid (pix_valid[2]), .line (pix_line[2]), .tile (pix_tile[2]), .ready (pix_ready[2])
+  );
+  vca_tb_pixel #(.STRIPE(3)) u_pixel3 (
+    .clk (clk), .data (pix_data[3]), .valid (pix_valid[3]), .line (pix_line[3]), .tile (pix_tile[3]), .ready (pix_ready[3])
+  );
+
+  vca_tb_candidate u_candidate (
+    .clk   (clk),
+    .data  (cand_data),
+    .valid (cand_valid),
+    .ready (cand_ready)
+  );
+
+  // per-stripe driver access
+  function automatic void pixel_start(int s);
+    case (s)
+      0: u_pixel0.start();
+      1: u_pixel1.start();
+      2: u_pixel2.start();
+      default: u_pixel3.start();
+    endcase
+  endfunction
+
+  function automatic void pixel_abort(int s);
+    case (s)
+      0: u_pixel0.abort();
+      1: u_pixel1.abort();
+      2: u_pixel2.abort();
+      default: u_pixel3.abort();
+    endcase
+  endfunction
+
+  function automatic bit pixel_finished(int s);
+    case (s)
+      0: return u_pixel0.finished();
+      1: return u_pixel1.finished();
+      2: return u_pixel2.finished();
+      default: return u_pixel3.finished();
+    endcase
+  endfunction
+
+  function automatic int pixel_next(int s);
+    case (s)
+      0: return u_pixel0.next_index;
+      1: return u_pixel1.next_index;
+      2: return u_pixel2.next_index;
+      default: return u_pixel3.next_index;
+    endcase
+  endfunction
+
+  function automatic void pixel_gaps(int s, int percent, int permille);
+    case (s)
+      0: begin u_pixel0.gap_percent = percent; u_pixel0.burst_permille = permille; end
+      1: begin u_pixel1.gap_percent = percent; u_pixel1.burst_permille = permille; end
+      2: begin u_pixel2.gap_percent = percent; u_pixel2.burst_permille = permille; end
+      default: begin u_pixel3.gap_percent = percent; u_pixel3.burst_permille = permille; end
+    endcase
+  endfunction
+
+  function automatic void pixel_stop(int s, int index, bit active);
+    case (s)
+      0: begin u_pixel0.stop_index = index; u_pixel0.stop_active = active; end
+      1: begin u_pixel1.stop_index = index; u_pixel1.stop_active = active; end
+      2: begin u_pixel2.stop_index = index; u_pixel2.stop_active = active; end
+      default: begin u_pixel3.stop_index = index; u_pixel3.stop_active = active; end
+    endcase
+  endfunction
+
+  function automatic void pixel_corrupt(int s, int beat, int mode);
+    case (s)
+      0: u_pixel0.corrupt[beat] = mode;
+      1: u_pixel1.corrupt[beat] = mode;
+      2: u_pixel2.corrupt[beat] = mode;
+      default: u_pixel3.corrupt[beat] = mode;
+    endcase
+  endfunction
+
+  // case data
+  string       test_name = "workload";
+  string       case_name = "";
+  string       case_dir = "";
+  logic [31:0] info [0:15];
+  logic [43:0] writes [0:MAX_WRITES-1];
+  logic [31:0] expect_ofs [0:1023];
+  logic [63:0] map_words [0:511];
+  int case_beats = 0;
+  int case_writes = 0;
+  int case_records = 0;
+  int case_tile_rows = 0;
+  int case_offsets = 0;
+  int case_flags = 0;
+
+  // settings as software wrote them
+  logic [31:0] ctrl_value = '0;
+  logic [31:0] ofs_value = '0;
+  logic [5:0]  class_address = '0;
+  logic [31:0] map_address = '0;
+  logic [31:0] map_low = '0;
+  logic [27:0] class_words [0:63];
+  bit          class_written [0:63];
+
+  // bench state
+  longint cycle = 0;
+  logic [3:0] step_mask = '0;
+  logic [3:0] ready_forbidden = '0;
+  int         scan_count [0:3];
+  longint     last_accept_cycle = 0;
+  longint     stall_limit = 40000;
+  bit         scan_active = 0;
+  longint     contacts_expected = 0;
+  bit         flushed = 0;
+  logic [3:0] expected_marker_err = '0;
+  logic [3:0] expected_row_skip = '0;
+  bit         check_offsets_midway = 1;
+  int         settings_generation = 0;
+
+  // core reset windows, in clk cycles
+  longint reset_fall_cycle = -1;
+  longint reset_rise_cycle = NEVER;
+  bit     reset_monitor_pending = 0;
+  bit     accepted_after_reset = 1;
+  longint backpressure_run = 0;
+  longint backpressure_longest = 0;
+
+  initial begin
+    for (int s = 0; s < 4; s++) begin
+      scan_count[s] = 0;
+    end
+    for (int c = 0; c < 64; c++) begin
+      class_words[c] = '0;
+      class_written[c] = 0;
+    end
+  end
+
+  // checks on every clk edge
+  always @(posedge clk) begin
+    int lowest;
+    int highest;
+    cycle++;
+
+    for (int s = 0; s < 4; s++) begin
+      if (pix_valid[s] && pix_ready[s]) begin
+        scan_count[s]++;
+        last_accept_cycle = cycle;
+        if (cycle > reset_rise_cycle) begin
+          accepted_after_reset = 1;
+        end
+      end
+    end
+
+    // step keeping
+    if (scan_active && step_mask != 0) begin
+      lowest = MAX_BEATS;
+      highest = 0;
+      for (int s = 0; s < 4; s++) begin
+        if (step_mask[s]) begin
+          lowest = scan_count[s] < lowest ? scan_count[s] : lowest;
+          highest = scan_count[s] > highest ? scan_count[s] : highest;
+        end
+      end
+      if (highest - lowest > 2) begin
+        fail($sformatf("step keeping: accepted beats %0d %0d %0d %0d with enabled mask %b",
+                       scan_count[0], scan_count[1], scan_count[2], scan_count[3], step_mask));
+      end
+    end
+
+    // disabled stripes
+    if ((pix_ready & ready_forbidden) != 0) begin
+      fail($sformatf("pix_ready %b set on a disabled stripe (disabled %b)", pix_ready, ready_forbidden));
+    end
+
+    // core reset: no transfer from the reset until the accumulators are clear
+    if (reset_fall_cycle >= 0 && cycle >= reset_fall_cycle + 8
+        && (reset_rise_cycle == NEVER || cycle <= reset_rise_cycle + 128)) begin
+      if (pix_ready != 0) begin
+        fail($sformatf("pix_ready %b during a core reset or less than 128 cycles after it", pix_ready));
+      end
+    end
+    if (reset_monitor_pending && cycle >= reset_fall_cycle + 8) begin
+      reset_monitor_pending = 0;
+      u_candidate.core_reset();
+      u_candidate.enabled = 1;
+      u_candidate.relaxed = 0;
+      u_candidate.quiet = 1;
+    end
+    if (u_candidate.quiet && accepted_after_reset) begin
+      u_candidate.quiet = 0;
+    end
+
+    // backpressure seen at the pixel ports
+    if (scan_active && (pix_valid & step_mask) == step_mask && (pix_ready & step_mask) == 0 && step_mask != 0) begin
+      backpressure_run++;
+      if (backpressure_run > backpressure_longest) begin
+        backpressure_longest = backpressure_run;
+      end
+    end else begin
+      backpressure_run = 0;
+    end
+
+    if (scan_active && cycle - last_accept_cycle > stall_limit) begin
+      fail($sformatf("no pixel beat accepted for %0d cycles (accepted %0d %0d %0d %0d of %0d)", stall_limit,
+                     scan_count[0], scan_count[1], scan_count[2], scan_count[3], case_beats));
+    end
+  end
+
+  // waiting
+  task automatic wait_cycles(input int count);
+    repeat (count) @(posedge clk);
+  endtask
+
+  task automatic wait_ring_cycles(input int count);
+    repeat (count) @(posedge ring_clk);
+  endtask
+
+  task automatic wait_count(input int s, input int beats);
+    while (scan_count[s] < beats && scan_active) begin
+      @(posedge clk);
+    end
+  endtask
+
+  // resets
+  task automatic core_reset(input int cycles, input bit abort_streams);
+    u_candidate.enabled = 0;
+    u_candidate.relaxed = 1;
+    if (abort_streams) begin
+      for (int s = 0; s < 4; s++) begin
+        pixel_abort(s);
+      end
+      scan_active = 0;
+    end
+    rst_n = 0;
+    reset_fall_cycle = cycle;
+    reset_rise_cycle = NEVER;
+    reset_monitor_pending = 1;
+    accepted_after_reset = 0;
+    #(cycles * clk_period_ns);
+    release_core();
+  endtask
+
+  function automatic void release_core();
+    rst_n = 1;
+    reset_rise_cycle = cycle;
+    contacts_expected = 0;
+    flushed = 0;
+    expected_marker_err = '0;
+    expected_row_skip = '0;
+  endfunction
+
+  // ring reset of the given length; a write of MAP_ADDR is placed in the first cycle after it
+  task automatic ring_reset(input int cycles, input bit first_access);
+    real offset_ns;
+    int tag;
+    @(posedge ring_clk);
+    offset_ns = 0.2 + ($urandom_range(3000) / 1000.0);
+    #(offset_ns);
+    ring_rst_n = 0;
+    repeat (cycles) @(posedge ring_clk);
+    offset_ns = 0.2 + ($urandom_range(3000) / 1000.0);
+    #(offset_ns);
+    if (first_access) begin
+      u_ring.send(1, REG_MAP_ADDR, 32'($urandom_range(511)), 1, tag);
+    end
+    ring_rst_n = 1;
+    forget_settings();
+  endtask
+
+  // the ring's registers are back at their reset values
+  task automatic forget_settings();
+    ctrl_value = '0;
+    ofs_value = '0;
+    class_address = '0;
+    map_address = '0;
+    map_low = '0;
+    u_candidate.class_k = 0;
+    u_candidate.cand_all = 0;
+    settle_ready_mask(4'hF);
+  endtask
+
+  // a stripe counts as disabled once its CTRL copy has surely landed
+  task automatic settle_ready_mask(input logic [3:0] disabled);
+    int generation;
+    settings_generation++;
+    generation = settings_generation;
+    ready_forbidden = ready_forbidden & disabled;
+    fork
+      begin
+        wait_ring_cycles(16);
+        if (generation == settings_generation) begin
+          ready_forbidden = disabled;
+        end
+      end
+    join_none
+  endtask
+
+  // register writes with the bench's own bookkeeping
+  task automatic write_setting(input logic [11:0] address, input logic [31:0] data);
+    if (address == REG_CTRL) begin
+      ready_forbidden = ready_forbidden & ~data[3:0];
+      u_ring.write_reg(address, data);
+    end else begin
+      u_ring.post(address, data);
+    end
+    case (address)
+      REG_CTRL: begin
+        ctrl_value = data;
+        u_candidate.class_k = int'(data[10:8]);
+        u_candidate.cand_all = data[11];
+        settle_ready_mask(~data[3:0]);
+      end
+      REG_OFS: ofs_value = data & 32'h03FF_03FF;
+      REG_CLASS_ADDR: class_address = data[5:0];
+      REG_MAP_ADDR: map_address = data & 32'h1FF;
+      REG_MAP_LO: map_low = data;
+      REG_MAP_HI: begin
+        u_ring.wait_not_busy(400, "map word");
+      end
+      REG_CLASS_DATA: begin
+        class_words[class_address] = data[27:0];
+        class_written[class_address] = 1;
+        u_candidate.set_class(int'(class_address), data[27:0]);
+        u_ring.wait_not_busy(400, "class word");
+      end
+      default: ;
+    endcase
+  endtask
+
+  task automatic load_case(input string name);
+    case_name = name;
+    case_dir = {"tests/cases/", name};
+    for (int i = 0; i < 16; i++) begin
+      info[i] = '0;
+    end
+    $readmemh({case_dir, "/info.hex"}, info);
+    case_beats = int'(info[0]);
+    case_writes = int'(info[1]);
+    case_records = int'(info[2]);
+    case_tile_rows = int'(info[3]);
+    case_offsets = int'(info[4]);
+    case_flags = int'(info[5]);
+    if (case_beats <= 0 || case_beats > MAX_BEATS || case_writes <= 0 || case_writes > MAX_WRITES
+        || case_records > MAX_RECORDS || case_offsets > 1024) begin
+      fail($sformatf("case %s: info.hex unreadable or out of range (beats %0d, writes %0d, records %0d)",
+                     name, case_beats, case_writes, case_records));
+    end
+    $readmemh({case_dir, "/regs.hex"}, writes);
+    for (int i = 0; i < 1024; i++) begin
+      expect_ofs[i] = '0;
+    end
+    if (case_offsets > 0) begin
+      $readmemh({case_dir, "/expect_ofs.hex"}, expect_ofs);
+    end
+    $readmemh({case_dir, "/map.hex"}, map_words);
+    u_pixel0.load(case_dir, case_beats);
+    u_pixel1.load(case_dir, case_beats);
+    u_pixel2.load(case_dir, case_beats);
+    u_pixel3.load(case_dir, case_beats);
+    u_candidate.load(case_dir, case_records);
+    note($sformatf("case %s: %0d beats per stripe, %0d register writes, %0d records, %0d tile rows, flags %0h",
+                   name, case_beats, case_writes, case_records, case_tile_rows, case_flags));
+  endtask
+
+  function automatic bit is_map_register(logic [11:0] address);
+    return address == REG_MAP_ADDR || address == REG_MAP_LO || address == REG_MAP_HI;
+  endfunction
+
+  function automatic bit is_class_register(logic [11:0] address);
+    return address == REG_CLASS_ADDR || address == REG_CLASS_DATA;
+  endfunction
+
+  // the case's register writes in order; CTRL bits can be forced
+  task automatic apply_registers(input bit with_map, input bit with_classes,
+                                 input logic [31:0] ctrl_set, input logic [31:0] ctrl_clear);
+    logic [11:0] address;
+    logic [31:0] data;
+    for (int i = 0; i < case_writes; i++) begin
+      address = writes[i][43:32];
+      data = writes[i][31:0];
+      if (!with_map && is_map_register(address)) begin
+        continue;
+      end
+      if (!with_classes && is_class_register(address)) begin
+        continue;
+      end
+      if (address == REG_CTRL) begin
+        data = (data | ctrl_set) & ~ctrl_clear;
+      end
+      write_setting(address, data);
+    end
+    u_ring.drain();
+    settle_offset();
+    note($sformatf("case %s: register writes done", case_name));
+  endtask
+
+  // the core has taken the written settings once OFS_NOW shows OFS
+  task automatic settle_offset();
+    logic [31:0] value;
+    u_ring.wait_value(REG_OFS_NOW, 32'h03FF_03FF, ofs_value, 200, "settings copy", value);
+    wait_ring_cycles(8);
+  endtask
+
+  task automatic wait_core_ready(input string what);
+    logic [31:0] value;
+    u_ring.wait_value(REG_STATUS, 32'h3, 32'h1, 400, what, value);
+  endtask
+
+  // checks after a scan
+  task automatic check_offset_now(input logic [31:0] expected, input string what);
+    logic [31:0] value;
+    u_ring.read_reg(REG_OFS_NOW, value);
+    if ((value & 32'h03FF_03FF) != (expected & 32'h03FF_03FF)) begin
+      fail($sformatf("%s: OFS_NOW reads %s, expected %s", what, ofs_text(value), ofs_text(expected)));
+    end
+  endtask
+
+  task automatic check_status(input string what);
+    logic [31:0] value;
+    logic [31:0] expected;
+    expected = {20'b0, expected_row_skip, expected_marker_err, flushed, 1'b0, 1'b0, 1'b1};
+    u_ring.read_reg(REG_STATUS, value);
+    if (value[11:0] != expected[11:0]) begin
+      fail($sformatf("%s: STATUS reads %03h (row_skip %b marker_err %b flush_done %0d flushing %0d busy %0d core_ready %0d), expected %03h",
+                     what, value[11:0], value[11:8], value[7:4], value[3], value[2], value[1], value[0], expected[11:0]));
+    end
+  endtask
+
+  task automatic check_counters(input string what);
+    logic [31:0] value;
+    u_ring.read_reg(REG_CONTACTS, value);
+    if (value != 32'(contacts_expected)) begin
+      fail($sformatf("%s: CONTACTS reads %0d, expected %0d", what, value, contacts_expected));
+    end
+    u_ring.read_reg(REG_CANDIDATES, value);
+    if (value != 32'(u_candidate.records_since_reset)) begin
+      fail($sformatf("%s: CANDIDATES reads %0d, %0d records came out", what, value, u_candidate.records_since_reset));
+    end
+  endtask
+
+  // offset after each tile row, read in the middle of the next one
+  task automatic check_offsets_during_scan(input int lead);
+    logic [31:0] value;
+    if (case_offsets != case_tile_rows) begin
+      return;
+    end
+    for (int t = 1; t < case_tile_rows; t++) begin
+      wait_count(lead, (LINES_PER_TILE_ROW * t + 32) * BEATS_PER_LINE);
+      if (!scan_active || !check_offsets_midway) begin
+        return;
+      end
+      u_ring.read_reg(REG_OFS_NOW, value);
+      if (check_offsets_midway && (value & 32'h03FF_03FF) != (expect_ofs[t - 1] & 32'h03FF_03FF)) begin
+        fail($sformatf("OFS_NOW in tile row %0d reads %s, the model has %s after tile row %0d",
+                       t, ofs_text(value), ofs_text(expect_ofs[t - 1]), t - 1));
+      end
+    end
+  endtask
+
+  // accepted pixels per clk cycle over lines 16 to 47 of a tile row
+  task automatic measure_throughput(input int lead, input string figure);
+    int row;
+    int first_beat;
+    int last_beat;
+    longint start_cycle;
+    longint total_start;
+    longint total_end;
+    real start_ns;
+    real rate;
+    row = case_tile_rows >= 2 ? 1 : 0;
+    first_beat = (LINES_PER_TILE_ROW * row + 16) * BEATS_PER_LINE;
+    last_beat = (LINES_PER_TILE_ROW * row + 48) * BEATS_PER_LINE;
+    wait_count(lead, first_beat);
+    start_cycle = cycle;
+    start_ns = $realtime;
+    total_start = scan_count[0] + scan_count[1] + scan_count[2] + scan_count[3];
+    wait_count(lead, last_beat);
+    total_end = scan_count[0] + scan_count[1] + scan_count[2] + scan_count[3];
+    rate = 4.0 * real'(total_end - total_start) / real'(cycle - start_cycle);
+    $display("FIGURE %s %0.3f", figure, rate);
+    if (figure == "pixels_per_cycle") begin
+      $display("FIGURE window_start_ns %0.1f", start_ns);
+      $display("FIGURE window_end_ns %0.1f", $realtime);
+    end
+    if (rate < 16.0) begin
+      fail($sformatf("%s is %0.3f over %0d cycles of steady streaming, below 16", figure, rate, cycle - start_cycle));
+    end
+  endtask
+
+  function automatic int first_enabled(logic [3:0] mask);
+    for (int s = 0; s < 4; s++) begin
+      if (mask[s]) begin
+        return s;
+      end
+    end
+    return 0;
+  endfunction
+
+  function automatic bit streams_finished(logic [3:0] mask);
+    for (int s = 0; s < 4; s++) begin
+      if (mask[s] && !pixel_finished(s)) begin
+        return 0;
+      end
+    end
+    return 1;
+  endfunction
+
+  // start the enabled stripes on the loaded case
+  task automatic start_scan();
+    step_mask = ctrl_value[3:0];
+    u_candidate.begin_scan();
+    contacts_expected += case_records;
+    for (int s = 0; s < 4; s++) begin
+      scan_count[s] = 0;
+    end
+    last_accept_cycle = cycle;
+    scan_active = 1;
+    for (int s = 0; s < 4; s++) begin
+      if (step_mask[s]) begin
+        pixel_start(s);
+      end
+    end
+  endtask
+
+  task automatic wait_streams();
+    while (!streams_finished(step_mask)) begin
+      @(posedge clk);
+    end
+    scan_active = 0;
+  endtask
+
+  // flush if the case asks for it, then wait for every record
+  task automatic finish_scan();
+    logic [31:0] value;
+    longint quiet_cycles;
+    if (case_flags[1]) begin
+      u_ring.write_reg(REG_CMD, 32'h1);
+      u_ring.wait_value(REG_STATUS, 32'h8, 32'h8, 4000, "flush_done", value);
+      flushed = 1;
+    end
+    wait_contacts();
+    u_candidate.hold_low = 0;
+    u_candidate.ready_percent = 100;
+    quiet_cycles = 0;
+    while (quiet_cycles < 300) begin
+      @(posedge clk);
+      quiet_cycles = cand_valid ? 0 : quiet_cycles + 1;
+    end
+  endtask
+
+  // CONTACTS must reach the model's count and may pause at most 1,000 ring cycles on the way
+  task automatic wait_contacts();
+    logic [31:0] value;
+    logic [31:0] previous;
+    longint since;
+    previous = '1;
+    since = u_ring.edge_index;
+    forever begin
+      u_ring.read_reg(REG_CONTACTS, value);
+      if (value == 32'(contacts_expected)) begin
+        break;
+      end
+      if (value != previous) begin
+        previous = value;
+        since = u_ring.edge_index;
+      end
+      if (u_ring.edge_index - since > 1000) begin
+        fail($sformatf("CONTACTS stands at %0d, the model classifies %0d", value, contacts_expected));
+        break;
+      end
+      wait_ring_cycles(4);
+    end
+  endtask
+
+  task automatic check_scan(input int exact_stripes, input string what);
+    u_candidate.check_scan(exact_stripes, what);
+    check_counters(what);
+    if (case_offsets > 0) begin
+      check_offset_now(expect_ofs[case_offsets - 1], what);
+    end
+    check_status(what);
+    note($sformatf("%s: %0d records came out, %0d contacts classified", what, u_candidate.scan_records,
+                   contacts_expected));
+  endtask
+
+  // one whole scan of the loaded case with the current settings
+  task automatic run_scan(input string what, input bit measure, input string figure);
+    int lead;
+    start_scan();
+    lead = first_enabled(step_mask);
+    fork
+      check_offsets_during_scan(lead);
+      if (measure) begin
+        measure_throughput(lead, figure);
+      end
+    join_none
+    wait_streams();
+    finish_scan();
+    check_scan(4'hF, what);
+  endtask
+
+  // both resets together at power-on
+  task automatic power_on(input bit minimum_length);
+    int core_cycles;
+    int ring_cycles;
+    core_cycles = minimum_length ? 4 : 16;
+    ring_cycles = minimum_length ? 4 : 6;
+    rst_n = 0;
+    ring_rst_n = 0;
+    reset_fall_cycle = 0;
+    reset_rise_cycle = NEVER;
+    reset_monitor_pending = 1;
+    accepted_after_reset = 0;
+    fork
+      begin
+        #(core_cycles * clk_period_ns + 0.2);
+        release_core();
+      end
+      ring_reset_release(ring_cycles);
+    join
+    forget_settings();
+    wait_core_ready("power-on");
+  endtask
+
+  task automatic ring_reset_release(input int cycles);
+    int tag;
+    repeat (cycles) @(posedge ring_clk);
+    #(0.5 + ($urandom_range(2500) / 1000.0));
+    u_ring.send(0, REG_ID, '0, 1, tag);
+    ring_rst_n = 1;
+  endtask
+
+  // tests
+  task automatic test_plain(input int gap_percent, input int burst_permille, input int ready_percent);
+    power_on(0);
+    load_case(case_name);
+    apply_registers(1, 1, '0, '0);
+    for (int s = 0; s < 4; s++) begin
+      pixel_gaps(s, gap_percent, burst_permille);
+    end
+    u_candidate.ready_percent = ready_percent;
+    run_scan(test_name, test_name == "workload", "pixels_per_cycle");
+  endtask
+
+  task automatic test_workload();
+    longint start_cycle;
+    power_on(0);
+    load_case(case_name);
+    apply_registers(1, 1, '0, '0);
+    start_cycle = cycle;
+    run_scan("workload", 1, "pixels_per_cycle");
+    $display("FIGURE cycles %0d", cycle - start_cycle);
+  endtask
+
+  // dense map, then a stripe that stops in the last line of a tile row (DR-1)
+  task automatic test_dense();
+    int lead;
+    int stop_beat;
+    int held_counts [0:3];
+    power_on(0);
+    load_case(case_name);
+    apply_registers(1, 1, '0, '0);
+    if (ctrl_value[3:0] != 4'hF) begin
+      fail("dense: the case must enable all four stripes");
+    end
+    start_scan();
+    lead = first_enabled(step_mask);
+    fork
+      check_offsets_during_scan(lead);
+      measure_throughput(lead, "dense_pixels_per_cycle");
+    join_none
+
+    // stripe 3 stops in line 63 of tile row 0 and comes back
+    if (case_tile_rows >= 2) begin
+      stop_beat = 63 * BEATS_PER_LINE + 100;
+      pixel_stop(3, stop_beat, 1);
+      while (pixel_next(3) < stop_beat) begin
+        @(posedge clk);
+      end
+      wait_cycles(500);
+      for (int s = 0; s < 4; s++) begin
+        held_counts[s] = scan_count[s];
+      end
+      wait_cycles(1000);
+      for (int s = 0; s < 3; s++) begin
+        if (scan_count[s] != held_counts[s] || scan_count[s] > scan_count[3] + 2) begin
+          fail($sformatf("stopped stripe: stripe %0d went on from %0d to %0d beats while stripe 3 stood at %0d",
+                         s, held_counts[s], scan_count[s], scan_count[3]));
+        end
+      end
+      note($sformatf("stripe 3 stopped at beat %0d; the others held at %0d %0d %0d", scan_count[3],
+                     scan_count[0], scan_count[1], scan_count[2]));
+      pixel_stop(3, stop_beat, 0);
+    end
+
+    // stripe 3 stops in the last line and software disables it
+    stop_beat = (LINES_PER_TILE_ROW * case_tile_rows - 1) * BEATS_PER_LINE + 100;
+    pixel_stop(3, stop_beat, 1);
+    while (pixel_next(3) < stop_beat) begin
+      @(posedge clk);
+    end
+    wait_cycles(1000);
+    if (scan_count[0] > scan_count[3] + 2) begin
+      fail("stopped stripe: stripe 0 did not hold for the stopped stripe 3");
+    end
+    step_mask = 4'h7;
+    write_setting(REG_CTRL, ctrl_value & ~32'h8);
+    wait_streams();
+    note($sformatf("stripe 3 disabled at beat %0d; the others finished", scan_count[3]));
+    finish_scan();
+    check_scan(case_flags[1] ? 4'h7 : 4'hF, "dense");
+  endtask
+
+  // classes with cand_all as the case sets it, then with cand_all 1 under backpressure
+  task automatic test_classes();
+    longint first_record;
+    logic [27:0] class_after [0:63];
+    power_on(0);
+    load_case(case_name);
+    apply_registers(1, 1, '0, '0);
+    u_candidate.ready_percent = 60;
+    run_scan("classes", 0, "");
+
+    // the class SRAM keeps its words through a core reset, so the model's words after the
+    // scan are where the replay starts
+    core_reset(40, 1);
+    wait_core_ready("classes after core reset");
+    if (int'(info[6]) == 64) begin
+      $readmemh({case_dir, "/expect_class.hex"}, class_after);
+      for (int c = 0; c < 64; c++) begin
+        u_candidate.set_class(c, class_after[c]);
+      end
+      apply_registers(0, 0, 32'h800, '0);
+    end else begin
+      apply_registers(0, 1, 32'h800, '0);
+    end
+    u_candidate.ready_percent = 100;
+    start_scan();
+    fork
+      check_offsets_during_scan(first_enabled(step_mask));
+    join_none
+    while (u_candidate.scan_records == 0 && scan_active) begin
+      @(posedge clk);
+    end
+    first_record = cycle;
+    u_candidate.hold_low = 1;
+    backpressure_longest = 0;
+    while (backpressure_longest < 300 && cycle - first_record < 60000) begin
+      @(posedge clk);
+    end
+    note($sformatf("cand_ready held low for %0d cycles; pixel ports held for %0d cycles", cycle - first_record,
+                   backpressure_longest));
+    if (backpressure_longest < 300) begin
+      fail("classes: the candidate buffer never filled far enough to hold pix_ready low");
+    end
+    u_candidate.hold_low = 0;
+    u_candidate.ready_percent = 70;
+    wait_streams();
+    finish_scan();
+    check_scan(4'hF, "classes with backpressure");
+  endtask
+
+  // markers out of place on three stripes; results must not change
+  task automatic test_markers();
+    logic [31:0] value;
+    power_on(0);
+    load_case(case_name);
+    apply_registers(1, 1, '0, '0);
+    pixel_corrupt(0, 5 * BEATS_PER_LINE, 1);
+    pixel_corrupt(1, 9 * BEATS_PER_LINE + 7, 1);
+    pixel_corrupt(2, 3 * BEATS_PER_LINE, 2);
+    if (case_tile_rows >= 2) begin
+      pixel_corrupt(2, 64 * BEATS_PER_LINE, 2);
+    end
+    expected_marker_err = 4'b0111 & ctrl_value[3:0];
+    for (int s = 0; s < 4; s++) begin
+      pixel_gaps(s, 10, 2);
+    end
+    run_scan("markers", 0, "");
+
+    // clearing the sticky flags
+    write_setting(REG_CMD, 32'h2);
+    expected_marker_err = '0;
+    flushed = 0;
+    u_ring.wait_value(REG_STATUS, 32'hFF8, 32'h0, 200, "sticky flags cleared", value);
+    check_status("markers after clear");
+  endtask
+
+  // core reset in tile row 1, fresh scan from the first cycle, class margin writes under update
+  task automatic test_restart();
+    logic [31:0] value;
+    int target;
+    int counts [0:63];
+    int best;
+    int write_index;
+    logic [27:0] word;
+    int lead;
+
+    power_on(0);
+    load_case(case_name);
+    apply_registers(1, 1, '0, '0);
+    u_candidate.ready_percent = 100;
+    start_scan();
+    lead = first_enabled(step_mask);
+    wait_count(lead, (LINES_PER_TILE_ROW + 30) * BEATS_PER_LINE + 77);
+
+    // long core reset in mid traffic; the ring keeps serving
+    fork
+      core_reset(400, 1);
+      begin
+        wait_ring_cycles(6);
+        u_ring.read_reg(REG_STATUS, value);
+        if (value[ST_CORE_READY] || !value[ST_BUSY]) begin
+          fail($sformatf("STATUS during a core reset reads %03h, expected core_ready 0 and busy 1", value[11:0]));
+        end
+        // the fresh scan offers its first beat while the core is still in reset
+        while (cycle < reset_fall_cycle + 396) begin
+          @(posedge clk);
+        end
+        start_scan();
+      end
+    join
+    contacts_expected = case_records;
+    note("core reset in tile row 1 done; fresh scan offered from the first cycle");
+
+    // class words again, since the aborted scan moved the means
+    for (int c = 0; c < 64; c++) begin
+      if (class_written[c]) begin
+        write_setting(REG_CLASS_ADDR, 32'(c));
+        write_setting(REG_CLASS_DATA, 32'(class_words[c]));
+      end
+    end
+
+    fork
+      check_offsets_during_scan(lead);
+    join_none
+
+    // margin writes to the busiest class while its records stream (DR-8)
+    for (int c = 0; c < 64; c++) begin
+      counts[c] = 0;
+    end
+    foreach (u_candidate.expected[key]) begin
+      best = rec_class(key);
+      counts[best] = counts[best] + u_candidate.expected[key];
+    end
+    best = 0;
+    for (int c = 0; c < 64; c++) begin
+      if (counts[c] > counts[best]) begin
+        best = c;
+      end
+    end
+    target = best;
+    while (u_candidate.class_records[target] < 8 && scan_active) begin
+      @(posedge clk);
+    end
+    for (int n = 0; n < 6; n++) begin
+      word = {class_words[target][27:16] ^ 12'(n * 37), n % 2 == 0 ? 8'd0 : 8'd40, n % 2 == 0 ? 8'd40 : 8'd0};
+      write_setting(REG_CLASS_ADDR, 32'(target));
+      write_index = u_candidate.add_pending(target, word);
+      u_ring.write_reg(REG_CLASS_DATA, 32'(word));
+      u_ring.wait_not_busy(400, "class margin write");
+      u_candidate.set_landed(target, write_index, $realtime);
+    end
+    note($sformatf("six class writes to class %0d landed after %0d of its records", target,
+                   u_candidate.class_records[target]));
+    wait_streams();
+    finish_scan();
+    if (u_candidate.class_records[target] < counts[target]) begin
+      fail("restart: records of the class under update missing");
+    end
+    check_scan(4'hF, "restart");
+  endtask
+
+  // pick map words that hold contacts
+  function automatic bit map_word_has_contact(logic [63:0] word);
+    for (int i = 0; i < 8; i++) begin
+      if (word[8 * i +: 8] < 8'd32) begin
+        return 1;
+      end
+    end
+    return 0;
+  endfunction
+
+  task automatic write_map_word(input int address, input logic [63:0] word);
+    write_setting(REG_MAP_ADDR, 32'(address));
+    write_setting(REG_MAP_LO, word[31:0]);
+    write_setting(REG_MAP_HI, word[63:32]);
+  endtask
+
+  task automatic write_class_word(input int class_index, input logic [27:0] word);
+    write_setting(REG_CLASS_ADDR, 32'(class_index));
+    write_setting(REG_CLASS_DATA, 32'(word));
+  endtask
+
+  // settings of the case without the mailbox writes
+  task automatic apply_settings();
+    apply_registers(0, 0, '0, '0);
+  endtask
+
+  // resets at their minimum length, alone and together, across settings and mailbox transfers
+  task automatic test_resets();
+    logic [31:0] value;
+    logic [31:0] offset;
+    int tag;
+    bit served;
+    int map_list [$];
+    logic [27:0] case_class [0:63];
+    int class_list [$];
+    int target;
+    logic [63:0] poison_map;
+    logic [27:0] poison_class;
+    int lead;
+    int sweep;
+
+    sweep = 48;
+    void'($value$plusargs("sweep=%d", sweep));
+
+    power_on(1);
+    load_case(case_name);
+    apply_registers(1, 1, '0, '0);
+    if (ctrl_value[4]) begin
+      fail("resets: the case must run with tracking off");
+    end
+    for (int a = 0; a < 512; a++) begin
+      if (map_word_has_contact(map_words[a])) begin
+        map_list.push_back(a);
+      end
+    end
+    for (int c = 0; c < 64; c++) begin
+      if (class_written[c]) begin
+        class_list.push_back(c);
+      end
+    end
+    if (map_list.size() == 0 || class_list.size() == 0) begin
+      fail("resets: the case has no contact in its map or writes no class");
+    end
+    for (int c = 0; c < 64; c++) begin
+      case_class[c] = class_words[c];
+    end
+
+    // core reset in each clk cycle of a settings transfer, after odd and even numbers of writes
+    for (int p = 0; p < sweep; p++) begin
+      for (int n = 0; n <= p % 3; n++) begin
+        offset = {6'b0, 10'($urandom), 6'b0, 10'($urandom)};
+        if (n < p % 3) begin
+          write_setting(REG_OFS, offset);
+        end
+      end
+      u_ring.send(1, REG_OFS, offset, 0, tag);
+      u_ring.wait_sampled(tag);
+      #(p * clk_period_ns + $urandom_range(900) / 1000.0 * clk_period_ns);
+      core_reset(4, 0);
+      u_ring.wait_done(tag, value, served);
+      ofs_value = offset;
+      wait_core_ready("settings transfer cut by a core reset");
+      u_ring.wait_value(REG_OFS_NOW, 32'h03FF_03FF, offset, 40, "OFS after a core reset in a settings transfer", value);
+    end
+    note($sformatf("core reset swept over %0d cycles of a settings transfer", sweep));
+
+    // core reset in each clk cycle of a mailbox transfer; the write must still land
+    for (int p = 0; p < sweep; p++) begin
+      if (p % 2 == 0) begin
+        target = class_list[(p / 2) % class_list.size()];
+        poison_class = case_class[target] ^ 28'h800_55AA;
+        write_class_word(target, poison_class);
+        write_setting(REG_CLASS_ADDR, 32'(target));
+        u_ring.send(1, REG_CLASS_DATA, 32'(case_class[target]), 0, tag);
+      end else begin
+        target = map_list[((p / 2) * 7) % map_list.size()];
+        poison_map = 64'hFFFF_FFFF_FFFF_FFFF;
+        write_map_word(target, poison_map);
+        write_setting(REG_MAP_ADDR, 32'(target));
+        write_setting(REG_MAP_LO, map_words[target][31:0]);
+        u_ring.send(1, REG_MAP_HI, map_words[target][63:32], 0, tag);
+      end
+      u_ring.wait_sampled(tag);
+      #(p * clk_period_ns + $urandom_range(900) / 1000.0 * clk_period_ns);
+      core_reset(4, 0);
+      u_ring.wait_done(tag, value, served);
+      if (p % 2 == 0) begin
+        class_words[target] = case_class[target];
+        u_candidate.set_class(target, case_class[target]);
+      end
+      u_ring.wait_not_busy(400, "mailbox write cut by a core reset");
+      wait_core_ready("mailbox transfer cut by a core reset");
+    end
+    note($sformatf("core reset swept over %0d cycles of mailbox transfers", sweep));
+
+    // ring reset in each ring cycle of a settings transfer
+    for (int q = 0; q < 8; q++) begin
+      offset = {6'b0, 10'($urandom), 6'b0, 10'($urandom)};
+      u_ring.send(1, REG_OFS, offset, 0, tag);
+      u_ring.wait_sampled(tag);
+      wait_ring_cycles(q);
+      ring_reset(4, 1);
+      u_ring.wait_done(tag, value, served);
+      u_ring.wait_value(REG_OFS_NOW, 32'h03FF_03FF, 32'h0, 40, "OFS_NOW after a ring reset", value);
+      u_ring.read_reg(REG_STATUS, value);
+      if (!value[ST_CORE_READY]) begin
+        fail("a ring reset alone took core_ready down");
+      end
+    end
+    note("ring reset swept over a settings transfer");
+
+    // ring reset in each ring cycle of a mailbox transfer; the write may be lost
+    for (int q = 0; q < 8; q++) begin
+      target = map_list[(q * 5) % map_list.size()];
+      write_setting(REG_MAP_ADDR, 32'(target));
+      write_setting(REG_MAP_LO, map_words[target][31:0]);
+      u_ring.send(1, REG_MAP_HI, map_words[target][63:32], 0, tag);
+      u_ring.wait_sampled(tag);
+      wait_ring_cycles(q);
+      ring_reset(4, 1);
+      u_ring.wait_done(tag, value, served);
+      u_ring.wait_not_busy(400, "mailbox write cut by a ring reset");
+      write_map_word(target, map_words[target]);
+    end
+    note("ring reset swept over a mailbox transfer");
+
+    // both resets together at their minimum length
+    for (int k = 0; k < 3; k++) begin
+      offset = {6'b0, 10'($urandom), 6'b0, 10'($urandom)};
+      u_ring.send(1, REG_OFS, offset, 0, tag);
+      u_ring.wait_sampled(tag);
+      wait_ring_cycles(k);
+      fork
+        ring_reset(4, 1);
+        begin
+          while (ring_rst_n) begin
+            #0.01;
+          end
+          #(k * 9 * clk_period_ns);
+          core_reset(4, 0);
+        end
+      join
+      u_ring.wait_done(tag, value, served);
+      wait_core_ready("both resets together");
+      u_ring.wait_value(REG_OFS_NOW, 32'h03FF_03FF, 32'h0, 40, "OFS_NOW after both resets", value);
+    end
+    note("both resets together at their minimum length");
+
+    // scan with a ring reset in mid traffic; the core keeps running
+    apply_settings();
+    for (int s = 0; s < 4; s++) begin
+      pixel_gaps(s, 5, 0);
+    end
+    check_offsets_midway = 0;
+    start_scan();
+    lead = first_enabled(step_mask);
+    wait_count(lead, (LINES_PER_TILE_ROW * (case_tile_rows >= 2 ? 1 : 0) + 40) * BEATS_PER_LINE + 33);
+    ring_reset(8, 1);
+    wait_ring_cycles(20);
+    u_ring.read_reg(REG_STATUS, value);
+    if (!value[ST_CORE_READY] || value[ST_BUSY]) begin
+      fail($sformatf("STATUS after a ring reset alone reads %03h, expected core_ready 1 and busy 0", value[11:0]));
+    end
+    apply_settings();
+    wait_streams();
+    finish_scan();
+    check_scan(4'hF, "resets");
+  endtask
+
+  // run selection
+  initial begin
+    int seed;
+    real watchdog_us;
+
+    if ($test$plusargs("keep_going")) begin
+      keep_going = 1;
+    end
+    void'($value$plusargs("test=%s", test_name));
+    if ($value$plusargs("seed=%d", seed)) begin
+      void'($urandom(seed));
+    end
+    case (test_name)
+      "markers": case_name = "edges";
+      "resets": case_name = "edges";
+      "restart": case_name = "workload";
+      default: case_name = test_name;
+    endcase
+    void'($value$plusargs("case=%s", case_name));
+
+    watchdog_us = 400.0;
+    void'($value$plusargs("watchdog_us=%f", watchdog_us));
+    fork
+      begin
+        #(watchdog_us * 1000.0);
+        fail($sformatf("watchdog: test %s still running after %0.0f us", test_name, watchdog_us));
+      end
+    join_none
+
+    note($sformatf("test %s, case %s, clk period %0.3f ns", test_name, case_name, clk_period_ns));
+    case (test_name)
+      "workload": test_workload();
+      "dense": test_dense();
+      "drift": test_plain(15, 2, 80);
+      "edges": test_plain(0, 0, 100);
+      "hazards": test_plain(10, 1, 85);
+      "flush": test_plain(5, 0, 90);
+      "rowstep": test_plain(10, 1, 90);
+      "classes": test_classes();
+      "markers": test_markers();
+      "restart": test_restart();
+      "resets": test_resets();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+    note($sformatf("ring: %0d requests served, %0d passed on, %0d dropped in resets",
+                   u_ring.served_count, u_ring.passed_count, u_ring.dropped_count));
+    finish_run();
+  end
+
+endmodule
