@@ -61,9 +61,12 @@ module vca_corr_masks
     if (reset) begin
       center_x <= '0;
       center_y <= '0;
+    end else if (center_event && center_slot) begin
+      center_x[1] <= new_center_x;
+      center_y[1] <= new_center_y;
     end else if (center_event) begin
-      center_x[center_slot] <= new_center_x;
-      center_y[center_slot] <= new_center_y;
+      center_x[0] <= new_center_x;
+      center_y[0] <= new_center_y;
     end
   end
 
@@ -106,8 +109,8 @@ module vca_corr_masks
                     & scan_started
                     & ((load_line == started_line) | (load_line == started_line + 16'd1));
 
-  assign start_shift = center_x[load_line[6]] - 6'(HALF);
-  assign start_row = load_line[5:0] + center_y[load_line[6]] - 6'd1;
+  assign start_shift = (load_line[6] ? center_x[1] : center_x[0]) - 6'(HALF);
+  assign start_row = load_line[5:0] + (load_line[6] ? center_y[1] : center_y[0]) - 6'd1;
   assign load_done = mask_return & return_pending & (return_row == 2'd2) & (return_group == 3'd7);
 
   always_ff @(posedge clk) begin
@@ -158,9 +161,13 @@ module vca_corr_masks
   // shadow rows
   logic [2:0][63:0] shadow;
 
-  always_ff @(posedge clk) begin
-    if (mask_return && return_pending) begin
-      shadow[return_row][8*return_group +: 8] <= mask_bits;
+  for (genvar i = 0; i < 3; i++) begin : g_shadow_row
+    for (genvar g = 0; g < 8; g++) begin : g_shadow_group
+      always_ff @(posedge clk) begin
+        if (mask_return && return_pending && return_row == 2'(i) && return_group == 3'(g)) begin
+          shadow[i][8*g +: 8] <= mask_bits;
+        end
+      end
     end
   end
 
@@ -190,16 +197,12 @@ module vca_corr_masks
     .gated_clk (active_clock)
   );
 
-  always_ff @(posedge active_clock) begin
-    for (int i = 0; i < 3; i++) begin
+  for (genvar i = 0; i < 3; i++) begin : g_active
+    always_ff @(posedge active_clock) begin
       active[i] <= copy ? shadow[i] : {active[i][3:0], active[i][63:4]};
     end
-  end
 
-  always_comb begin
-    for (int i = 0; i < 3; i++) begin
-      window[i] = active[i][WINDOW-1:0];
-    end
+    assign window[i] = active[i][WINDOW-1:0];
   end
 
 endmodule

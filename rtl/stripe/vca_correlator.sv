@@ -85,15 +85,14 @@ module vca_correlator
   // masked sums of the beat
   logic [N_SHIFT-1:0][PART_W-1:0] partial;
 
-  always_comb begin
-    for (int s = 0; s < N_SHIFT; s++) begin
-      partial[s] = '0;
-      for (int j = 0; j < 4; j++) begin
-        if (window[s / N_SHIFT_X][j + s % N_SHIFT_X]) begin
-          partial[s] = partial[s] + PART_W'(beat_data[8*j +: 8]);
-        end
-      end
+  for (genvar s = 0; s < N_SHIFT; s++) begin : g_partial
+    logic [3:0][PART_W-1:0] masked;
+
+    for (genvar j = 0; j < 4; j++) begin : g_pixel
+      assign masked[j] = window[s / N_SHIFT_X][j + s % N_SHIFT_X] ? PART_W'(beat_data[8*j +: 8]) : '0;
     end
+
+    assign partial[s] = masked[0] + masked[1] + masked[2] + masked[3];
   end
 
   // partial stage
@@ -115,8 +114,8 @@ module vca_correlator
     part_tile <= beat_index[7:4];
     part_first <= (beat_index[3:0] == 4'd0);
     part_output <= (beat_index[3:0] == 4'd15) & (beat_line[5:0] == 6'd63);
-    part_center_x <= center_x[beat_line[6]];
-    part_center_y <= center_y[beat_line[6]];
+    part_center_x <= beat_line[6] ? center_x[1] : center_x[0];
+    part_center_y <= beat_line[6] ? center_y[1] : center_y[0];
   end
 
   // Tile groups form a ring. Group 0 holds the tile being scanned and group 1 the next
@@ -141,10 +140,8 @@ module vca_correlator
   assign work = ring[0];
   assign next_tile = ring_valid[1] ? ring[1] : '0;
 
-  always_comb begin
-    for (int s = 0; s < N_SHIFT; s++) begin
-      work_next[s] = (switch_tile ? next_tile[s] : work[s]) + SUM_W'(part_sum[s]);
-    end
+  for (genvar s = 0; s < N_SHIFT; s++) begin : g_work
+    assign work_next[s] = (switch_tile ? next_tile[s] : work[s]) + SUM_W'(part_sum[s]);
   end
 
   assign work_in = clear ? '0 : work_next;

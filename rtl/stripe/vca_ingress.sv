@@ -184,14 +184,16 @@ module vca_ingress
   // line table, one entry per line parity
   assign map_row = beat_line + {{10{offset_y[9]}}, offset_y[9:4]};
 
-  always_ff @(posedge clk) begin
-    if (beat_valid && beat_line_start) begin
-      line_fraction_x[beat_line[0]] <= offset_x[3:0];
-      line_fraction_y[beat_line[0]] <= offset_y[3:0];
-      line_shift_x[beat_line[0]] <= offset_x[9:4];
-      line_map_row[beat_line[0]] <= map_row;
-      line_row_negative[beat_line[0]] <= beat_early & map_row[15];
-      line_first[beat_line[0]] <= beat_first_line;
+  for (genvar p = 0; p < 2; p++) begin : g_line_table
+    always_ff @(posedge clk) begin
+      if (beat_valid && beat_line_start && beat_line[0] == 1'(p)) begin
+        line_fraction_x[p] <= offset_x[3:0];
+        line_fraction_y[p] <= offset_y[3:0];
+        line_shift_x[p] <= offset_x[9:4];
+        line_map_row[p] <= map_row;
+        line_row_negative[p] <= beat_early & map_row[15];
+        line_first[p] <= beat_first_line;
+      end
     end
   end
 

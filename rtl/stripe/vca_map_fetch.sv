@@ -62,7 +62,10 @@ module vca_map_fetch
   logic               head_line_start;
   logic               head_parity;
 
-  assign in_position = {2'b00, in_index, 2'b00} + {{6{line_shift_x[in_parity][5]}}, line_shift_x[in_parity]};
+  logic [5:0]         in_shift_x;
+
+  assign in_shift_x = in_parity ? line_shift_x[1] : line_shift_x[0];
+  assign in_position = {2'b00, in_index, 2'b00} + {{6{in_shift_x[5]}}, in_shift_x};
   assign push_entry = {in_gray, in_position, ~in_index[0], in_line_start, in_parity};
 
   vca_beat_fifo #(
@@ -103,7 +106,12 @@ module vca_map_fetch
   assign mask_grant = mask_request & ~map_write & ~fetch_read;
   assign port_read = fetch_read | mask_grant;
 
-  assign read_row = fetch_read ? line_map_row[head_parity][5:0] : mask_row;
+  logic [15:0] head_map_row;
+  logic        head_row_negative;
+
+  assign head_map_row = head_parity ? line_map_row[1] : line_map_row[0];
+  assign head_row_negative = head_parity ? line_row_negative[1] : line_row_negative[0];
+  assign read_row = fetch_read ? head_map_row[5:0] : mask_row;
   assign read_word = fetch_read ? head_position[5:3] : mask_word;
   assign read_shift = fetch_read ? head_position[2:0] : mask_shift;
 
@@ -140,12 +148,10 @@ module vca_map_fetch
   logic [3:0][3:0]  column;
   logic [3:0][11:0] position;
 
-  always_comb begin
-    for (int j = 0; j < 4; j++) begin
-      position[j] = head_position + 12'(j);
-      keep_base[j] = (position[j][11:10] == 2'b00) & ~line_row_negative[head_parity];
-      column[j] = position[j][9:6];
-    end
+  for (genvar j = 0; j < 4; j++) begin : g_column
+    assign position[j] = head_position + 12'(j);
+    assign keep_base[j] = (position[j][11:10] == 2'b00) & ~head_row_negative;
+    assign column[j] = position[j][9:6];
   end
 
   // fetch stage
@@ -173,7 +179,7 @@ module vca_map_fetch
     shift_q <= read_shift;
     fetch_gray <= head_gray;
     fetch_line_start <= head_line_start;
-    fetch_map_line <= line_map_row[head_parity];
+    fetch_map_line <= head_map_row;
     fetch_keep_base <= keep_base;
     fetch_column <= column;
   end
@@ -194,10 +200,8 @@ module vca_map_fetch
     end
   end
 
-  always_comb begin
-    for (int m = 0; m < 8; m++) begin
-      mask_bits[m] = (window[8*m+5 +: 3] == 3'd0);
-    end
+  for (genvar m = 0; m < 8; m++) begin : g_mask
+    assign mask_bits[m] = (window[8*m+5 +: 3] == 3'd0);
   end
 
   assign mask_return = mask_read_q;
@@ -209,11 +213,9 @@ module vca_map_fetch
   logic [OUT_W-1:0] out_head;
   logic           out_pop;
 
-  always_comb begin
-    for (int j = 0; j < 4; j++) begin
-      keep[j] = fetch_keep_base[j] & (identifiers[8*j+5 +: 3] == 3'd0);
-      contact[5*j +: 5] = identifiers[8*j +: 5];
-    end
+  for (genvar j = 0; j < 4; j++) begin : g_keep
+    assign keep[j] = fetch_keep_base[j] & (identifiers[8*j+5 +: 3] == 3'd0);
+    assign contact[5*j +: 5] = identifiers[8*j +: 5];
   end
 
   assign out_entry = {keep, fetch_gray, contact, fetch_column, fetch_map_line, fetch_line_start};

@@ -44,29 +44,33 @@ module vca_resampler (
   end
 
   // vertical partial sums
-  logic [3:0]       fraction_y;
-  logic [3:0]       weight_y;
-  logic             whole_y;
-  logic [3:0][7:0]  current;
-  logic [3:0][7:0]  above;
+  logic [3:0]           fraction_y;
+  logic [3:0]           weight_y;
+  logic                 whole_y;
+  logic                 first_line;
   logic [3:0][3:0][8:0] vertical_part;
 
-  assign fraction_y = line_fraction_y[s1_parity];
+  assign fraction_y = s1_parity ? line_fraction_y[1] : line_fraction_y[0];
+  assign first_line = s1_parity ? line_first[1] : line_first[0];
   assign weight_y = 4'd0 - fraction_y;
   assign whole_y = (fraction_y == 4'd0);
 
-  always_comb begin
-    for (int j = 0; j < 4; j++) begin
-      current[j] = s1_data[8*j +: 8];
-      above[j] = line_first[s1_parity] ? s1_data[8*j +: 8] : previous_data[8*j +: 8];
-      for (int k = 0; k < 4; k++) begin
-        vertical_part[j][k] = (weight_y[k] ? {1'b0, current[j]} : 9'd0)
-                            + (fraction_y[k] ? {1'b0, above[j]} : 9'd0);
-      end
-      if (whole_y) begin
-        vertical_part[j][3] = {current[j], 1'b0};
-      end
+  for (genvar j = 0; j < 4; j++) begin : g_vertical
+    logic [7:0] current;
+    logic [7:0] above;
+
+    assign current = s1_data[8*j +: 8];
+    assign above = first_line ? s1_data[8*j +: 8] : previous_data[8*j +: 8];
+
+    for (genvar k = 0; k < 3; k++) begin : g_part
+      assign vertical_part[j][k] = (weight_y[k] ? {1'b0, current} : 9'd0)
+                                 + (fraction_y[k] ? {1'b0, above} : 9'd0);
     end
+
+    // a whole-line fraction weighs the current line by 16, which is bit 3 taken twice
+    assign vertical_part[j][3] = whole_y ? {current, 1'b0}
+                                         : (weight_y[3] ? {1'b0, current} : 9'd0)
+                                         + (fraction_y[3] ? {1'b0, above} : 9'd0);
   end
 
   // stage 2
@@ -91,13 +95,11 @@ module vca_resampler (
   // vertical sum
   logic [3:0][11:0] vertical;
 
-  always_comb begin
-    for (int j = 0; j < 4; j++) begin
-      vertical[j] = {3'd0, s2_part[j][0]}
-                  + {2'd0, s2_part[j][1], 1'b0}
-                  + {1'd0, s2_part[j][2], 2'b0}
-                  + {s2_part[j][3], 3'b0};
-    end
+  for (genvar j = 0; j < 4; j++) begin : g_vertical_sum
+    assign vertical[j] = {3'd0, s2_part[j][0]}
+                       + {2'd0, s2_part[j][1], 1'b0}
+                       + {1'd0, s2_part[j][2], 2'b0}
+                       + {s2_part[j][3], 3'b0};
   end
 
   // stage 3
@@ -127,24 +129,24 @@ module vca_resampler (
   logic [3:0][11:0]      left;
   logic [3:0][3:0][12:0] horizontal_part;
 
-  assign fraction_x = line_fraction_x[s3_parity];
+  assign fraction_x = s3_parity ? line_fraction_x[1] : line_fraction_x[0];
   assign weight_x = 4'd0 - fraction_x;
   assign whole_x = (fraction_x == 4'd0);
+  assign left[0] = s3_line_start ? s3_vertical[0] : last_vertical;
 
-  always_comb begin
-    left[0] = s3_line_start ? s3_vertical[0] : last_vertical;
-    for (int j = 1; j < 4; j++) begin
-      left[j] = s3_vertical[j-1];
+  for (genvar j = 1; j < 4; j++) begin : g_left
+    assign left[j] = s3_vertical[j-1];
+  end
+
+  for (genvar j = 0; j < 4; j++) begin : g_horizontal
+    for (genvar k = 0; k < 3; k++) begin : g_part
+      assign horizontal_part[j][k] = (weight_x[k] ? {1'b0, s3_vertical[j]} : 13'd0)
+                                   + (fraction_x[k] ? {1'b0, left[j]} : 13'd0);
     end
-    for (int j = 0; j < 4; j++) begin
-      for (int k = 0; k < 4; k++) begin
-        horizontal_part[j][k] = (weight_x[k] ? {1'b0, s3_vertical[j]} : 13'd0)
-                              + (fraction_x[k] ? {1'b0, left[j]} : 13'd0);
-      end
-      if (whole_x) begin
-        horizontal_part[j][3] = {s3_vertical[j], 1'b0};
-      end
-    end
+
+    assign horizontal_part[j][3] = whole_x ? {s3_vertical[j], 1'b0}
+                                           : (weight_x[3] ? {1'b0, s3_vertical[j]} : 13'd0)
+                                           + (fraction_x[3] ? {1'b0, left[j]} : 13'd0);
   end
 
   always_ff @(posedge clk) begin
@@ -176,15 +178,13 @@ module vca_resampler (
   logic [3:0][15:0] total;
   logic [31:0]      gray;
 
-  always_comb begin
-    for (int j = 0; j < 4; j++) begin
-      total[j] = {3'd0, s4_part[j][0]}
-               + {2'd0, s4_part[j][1], 1'b0}
-               + {1'd0, s4_part[j][2], 2'b0}
-               + {s4_part[j][3], 3'b0}
-               + 16'd128;
-      gray[8*j +: 8] = total[j][15:8];
-    end
+  for (genvar j = 0; j < 4; j++) begin : g_total
+    assign total[j] = {3'd0, s4_part[j][0]}
+                    + {2'd0, s4_part[j][1], 1'b0}
+                    + {1'd0, s4_part[j][2], 2'b0}
+                    + {s4_part[j][3], 3'b0}
+                    + 16'd128;
+    assign gray[8*j +: 8] = total[j][15:8];
   end
 
   // output stage

@@ -12,7 +12,7 @@ mkdir -p "$build"
 stripe_sources=$(ls rtl/stripe/vca_*.sv | grep -v '/vca_acc')
 accumulator_sources=${ACCUMULATOR_SOURCES:-$(ls rtl/stripe/vca_acc*.sv)}
 
-verilator --binary --timing --assert -j 2 -Wno-fatal -Wno-lint -Wno-style \
+verilator --binary --timing --assert -j 2 -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0" -Wno-fatal -Wno-lint -Wno-style \
   --top-module vca_stripe_tb --Mdir "$build" -o vca_stripe_tb \
   rtl/vca_pkg.sv rtl/lib/*.sv rtl/models/*.sv tb/cells/ICGx1_ASAP7_75t_L.sv \
   $stripe_sources $accumulator_sources tests/unit/stripe/vca_stripe_tb.sv \
