@@ -139,6 +139,7 @@ module vca_stripe_tb;
   bit     reset_last2;
   bit     checking;
   longint accepted_beats;
+  longint scan_first_cycle;
 
   // accumulator side
   int     acc_index;
@@ -214,6 +215,12 @@ module vca_stripe_tb;
       end
       marker_expected <= (pix_line != (port_index == 0))
                       || (pix_tile != (port_index == 0 && port_line % 64 == 0));
+      if (port_line == 0 && port_index == 0) begin
+        scan_first_cycle = cycle;
+      end
+      if (port_line == 0 && port_index == 1 && test_name == "rate") begin
+        $display("FIGURE scan_start_cycles %0d", cycle - scan_first_cycle);
+      end
       if (port_line % 64 == 63 && port_index % 16 == 15) begin
         tile_last_time[port_index / 16] = cycle;
       end
@@ -358,6 +365,11 @@ module vca_stripe_tb;
   always @(negedge clk) begin
     drn_ready = ($urandom_range(99) >= drain_stall_pct);
     cfg_hold = (hold_pct > 0) && ($urandom_range(999) < 10 * hold_pct);
+    if (!cfg_en) begin
+      cfg_en = ($urandom_range(9) == 0);
+    end else if (hold_pct > 0) begin
+      cfg_en = ($urandom_range(999) >= 3);
+    end
   end
 
   // pixel driver
