@@ -10,6 +10,7 @@ module vca_ingress
 ) (
   input  logic             clk,
   input  logic             reset,
+  input  logic             reset_request,
 
   input  logic [31:0]      pix_data,
   input  logic             pix_valid,
@@ -118,8 +119,9 @@ module vca_ingress
                     & (credit_count_next < COUNT_W'(CREDITS))
                     & (correlator_ready_next | ~pending_next);
 
+  // the port's own reset closes pix_ready a cycle before the registered one arrives
   always_ff @(posedge clk) begin
-    if (reset) begin
+    if (reset || reset_request) begin
       pix_ready <= 1'b0;
     end else begin
       pix_ready <= ready_next;

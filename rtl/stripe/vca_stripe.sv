@@ -110,6 +110,7 @@ module vca_stripe
   vca_ingress u_ingress (
     .clk                   (clk),
     .reset                 (reset),
+    .reset_request         (~rst_n),
     .pix_data              (pix_data),
     .pix_valid             (pix_valid),
     .pix_line              (pix_line),

@@ -136,7 +136,6 @@ module vca_stripe_tb;
   bit     enable_last;
   bit     enable_last2;
   bit     reset_last;
-  bit     reset_last2;
   bit     checking;
   longint accepted_beats;
   longint scan_first_cycle;
@@ -179,8 +178,8 @@ module vca_stripe_tb;
         $display("ERROR %0d: pix_ready 1 in the cycle after cfg_hold", cycle);
         errors++;
       end
-      if ((!enable_last2 || !reset_last2) && pix_ready) begin
-        $display("ERROR %0d: pix_ready 1 with cfg_en 0 or in reset", cycle);
+      if (!enable_last2 && pix_ready) begin
+        $display("ERROR %0d: pix_ready 1 two cycles after cfg_en 0", cycle);
         errors++;
       end
       if (sts_marker_err !== marker_expected) begin
@@ -192,11 +191,14 @@ module vca_stripe_tb;
         errors++;
       end
     end
+    if (cycle > 0 && !reset_last && pix_ready) begin
+      $display("ERROR %0d: pix_ready 1 in the cycle after rst_n 0", cycle);
+      errors++;
+    end
     hold_last <= cfg_hold;
     enable_last <= cfg_en;
     enable_last2 <= enable_last;
     reset_last <= rst_n;
-    reset_last2 <= reset_last;
     ofs_x_mirror <= ofs_x;
     ofs_y_mirror <= ofs_y;
     accepted <= pix_valid & pix_ready;
