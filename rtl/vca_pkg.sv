@@ -1,7 +1,7 @@
 package vca_pkg;
 
   // correlator grid
-  localparam int N_SHIFT_X = 5;
+  localparam int N_SHIFT_X = 3;
   localparam int N_SHIFT = 3 * N_SHIFT_X;
   localparam int SUM_W = 24;
 
