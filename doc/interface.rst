@@ -46,8 +46,12 @@ Partition ports
 ---------------
 
 ``vca_stripe`` has only ``clk``. Its reset and every input from the top are
-registered by the top and again at the partition's input, except the pixel
-ports, which come straight from the top's pins.
+registered by the top and again at the partition's input, except three. The
+pixel ports come straight from the top's pins. ``drn_ready`` goes straight to
+the drain output register, because a registered ready and a registered valid
+cannot keep the rule that a transfer happens in a cycle where both are 1.
+``cfg_hold`` goes straight to the ``pix_ready`` register, so that it acts in the
+next cycle.
 
 ======================  ====  ===============  ===========================================================
 port                    dir   width            meaning

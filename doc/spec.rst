@@ -43,7 +43,8 @@ views are typical only, so they carry a 10% derate, and every figure that
 rests on them is an estimate.
 
 The sizing parameter ``N_SHIFT`` (number of correlator shifts) lives in
-``vca_pkg``. It is 3 x ``N_SHIFT_X`` with ``N_SHIFT_X`` odd, so 9, 15 or 21.
+``vca_pkg``. It is 3 x ``N_SHIFT_X`` with ``N_SHIFT_X`` odd, so 9, 15 or 21. The first
+synthesis set it to 9 (``runs/sizing.rst``), so the grid is 3 x 3 shifts.
 It changes area and the width of ``corr_sum``, not throughput.
 
 Image and map geometry
@@ -308,7 +309,13 @@ the core has not acknowledged is lost.
 
 No port accepts a transfer while the logic behind it is in reset:
 ``pixN_ready`` and ``cand_valid`` are 0 during a core reset and
-``ring_out_ack`` is 0 during a ring reset.
+``ring_out_ack`` is 0 during a ring reset. The logic is in reset from the
+cycle after the reset has passed its synchronizer, so these fall at most
+4 cycles of their clock after the reset input falls.
+
+After the first beat of a scan, ``pix_ready`` falls for about 30 cycles while
+the correlator loads the mask rows for the center that this beat latched.
+Later lines are loaded one line ahead and cost nothing.
 
 Scan, clock gating and Vt
 -------------------------
