@@ -29,7 +29,7 @@ module vca_acc_issue (
 
   logic            issue_valid;
   logic [3:0]      pending;
-  logic [3:0][3:0] bank;
+  logic [15:0]     bank;
   logic [3:0][6:0] word;
   logic [3:0][9:0] sum;
   logic [3:0][2:0] count;
@@ -40,16 +40,19 @@ module vca_acc_issue (
   assign load = merge_valid && issue_ready;
   assign issue_busy = issue_valid && pending != 4'd0;
 
-  // first pending update of each bank
-  logic [3:0][3:0] pick;
-  logic [3:0]      issued;
+  // First pending update of each bank. The slot banks and the picks are kept
+  // flat (slot j on bank b in bank[4*j + b], bank b takes slot j in
+  // pick[4*b + j]) because Icarus takes a run-time index only in the last
+  // dimension of a packed vector.
+  logic [15:0] pick;
+  logic [3:0]  issued;
 
   always_comb begin
     pick = '0;
     for (int b = 0; b < 4; b++) begin
       for (int j = 3; j >= 0; j--) begin
-        if (pending[j] && bank[j][b]) begin
-          pick[b] = 4'b0001 << j;
+        if (pending[j] && bank[4*j + b]) begin
+          pick[4*b +: 4] = 4'b0001 << j;
         end
       end
     end
@@ -58,20 +61,20 @@ module vca_acc_issue (
   always_comb begin
     issued = 4'd0;
     for (int b = 0; b < 4; b++) begin
-      issued = issued | pick[b];
+      issued = issued | pick[4*b +: 4];
     end
   end
 
   always_comb begin
     for (int b = 0; b < 4; b++) begin
-      update_valid[b] = pick[b] != 4'd0;
+      update_valid[b] = pick[4*b +: 4] != 4'd0;
       update_word[b] = '0;
       update_sum[b] = '0;
       update_count[b] = '0;
       for (int j = 0; j < 4; j++) begin
-        update_word[b] = update_word[b] | (word[j] & {7{pick[b][j]}});
-        update_sum[b] = update_sum[b] | (sum[j] & {10{pick[b][j]}});
-        update_count[b] = update_count[b] | (count[j] & {3{pick[b][j]}});
+        update_word[b] = update_word[b] | (word[j] & {7{pick[4*b + j]}});
+        update_sum[b] = update_sum[b] | (sum[j] & {10{pick[4*b + j]}});
+        update_count[b] = update_count[b] | (count[j] & {3{pick[4*b + j]}});
       end
     end
   end

@@ -27,15 +27,18 @@ module vca_acc_merge (
   output logic [1:0]      slot_extra
 );
 
-  // key compares and bank select
-  logic [3:0][3:0] same_key;
+  // Key compares and bank select. Pair flags are kept flat (pixels i and j
+  // in bit 4*i + j) because Icarus takes a run-time index only in the last
+  // dimension of a packed vector.
+  logic [15:0]     same_key;
   logic [3:0][1:0] bank;
+  logic [3:0][6:0] word;
 
   always_comb begin
     same_key = '0;
     for (int i = 0; i < 4; i++) begin
       for (int j = i + 1; j < 4; j++) begin
-        same_key[i][j] = ({column[i], contact[i]} == {column[j], contact[j]});
+        same_key[4*i + j] = ({column[i], contact[i]} == {column[j], contact[j]});
       end
     end
   end
@@ -46,14 +49,16 @@ module vca_acc_merge (
       .column  (column[j]),
       .bank    (bank[j])
     );
+
+    assign word[j] = {column[j], contact[j][4:2]};
   end
 
   // merge register
   logic [3:0]      merge_keep;
   logic [3:0][7:0] merge_gray;
   logic [3:0][6:0] merge_word;
-  logic [3:0][3:0] merge_bank;
-  logic [3:0][3:0] merge_same;
+  logic [15:0]     merge_bank;
+  logic [15:0]     merge_same;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -71,9 +76,9 @@ module vca_acc_merge (
       merge_gray <= gray;
       merge_parity <= parity;
       merge_same <= same_key;
+      merge_word <= word;
       for (int j = 0; j < 4; j++) begin
-        merge_word[j] <= {column[j], contact[j][4:2]};
-        merge_bank[j] <= 4'b0001 << bank[j];
+        merge_bank[4*j +: 4] <= 4'b0001 << bank[j];
       end
     end
   end
@@ -83,7 +88,7 @@ module vca_acc_merge (
     for (int j = 0; j < 4; j++) begin
       slot_valid[j] = merge_keep[j];
       for (int i = 0; i < j; i++) begin
-        if (merge_keep[i] && merge_same[i][j]) begin
+        if (merge_keep[i] && merge_same[4*i + j]) begin
           slot_valid[j] = 1'b0;
         end
       end
@@ -96,7 +101,7 @@ module vca_acc_merge (
       slot_sum[j] = {2'b00, merge_gray[j]};
       slot_count[j] = 3'd1;
       for (int i = j + 1; i < 4; i++) begin
-        if (merge_keep[i] && merge_same[j][i]) begin
+        if (merge_keep[i] && merge_same[4*j + i]) begin
           slot_sum[j] = slot_sum[j] + {2'b00, merge_gray[i]};
           slot_count[j] = slot_count[j] + 3'd1;
         end
@@ -114,7 +119,7 @@ module vca_acc_merge (
     for (int b = 0; b < 4; b++) begin
       bank_load[b] = 3'd0;
       for (int j = 0; j < 4; j++) begin
-        bank_load[b] = bank_load[b] + {2'b00, slot_valid[j] & merge_bank[j][b]};
+        bank_load[b] = bank_load[b] + {2'b00, slot_valid[j] & merge_bank[4*j + b]};
       end
     end
   end

@@ -156,18 +156,27 @@ module vca_acc_rows
 
   assign flush_hold = flush || (flush_pending && !flush_apply);
 
-  // occupancy of each parity
+  // Occupancy of each parity. The per-bank flags are read through flat
+  // copies (bank b, parity p in bit 2*b + p) because Icarus takes a run-time
+  // index only in the last dimension of a packed vector.
   logic [1:0][OCCUPANCY_W-1:0] occupancy;
   logic [1:0][2:0]             fill_count;
   logic [1:0][2:0]             empty_count;
+  logic [7:0]                  filled_bits;
+  logic [7:0]                  emptied_bits;
+  logic [7:0]                  update_busy_bits;
+
+  assign filled_bits = filled;
+  assign emptied_bits = emptied;
+  assign update_busy_bits = update_busy;
 
   always_comb begin
     for (int p = 0; p < 2; p++) begin
       fill_count[p] = 3'd0;
       empty_count[p] = 3'd0;
       for (int b = 0; b < 4; b++) begin
-        fill_count[p] = fill_count[p] + {2'b00, filled[b][p]};
-        empty_count[p] = empty_count[p] + {2'b00, emptied[b][p]};
+        fill_count[p] = fill_count[p] + {2'b00, filled_bits[2*b + p]};
+        empty_count[p] = empty_count[p] + {2'b00, emptied_bits[2*b + p]};
       end
     end
   end
@@ -192,7 +201,7 @@ module vca_acc_rows
       updates_ahead[p] = (merge_busy && int'(merge_parity) == p) || (issue_busy && int'(issue_parity) == p);
       update_behind[p] = 1'b0;
       for (int b = 0; b < 4; b++) begin
-        update_behind[p] = update_behind[p] || update_busy[b][p] || filled[b][p];
+        update_behind[p] = update_behind[p] || update_busy_bits[2*b + p] || filled_bits[2*b + p];
       end
       release_row[p] = drain_enable[p] && occupancy[p] == '0 && !update_behind[p];
     end
