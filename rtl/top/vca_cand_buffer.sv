@@ -62,6 +62,16 @@ module vca_cand_buffer (
     );
   end
 
+  // cand_ready arrives late, so both outcomes of a read are formed first and
+  // read_go only selects
+  logic [8:0] read_pointer_next;
+  logic [9:0] count_pushed;
+  logic [9:0] count_read;
+
+  assign read_pointer_next = read_pointer + 9'd1;
+  assign count_pushed = count + 10'(push);
+  assign count_read = count_pushed - 10'd1;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       write_pointer <= '0;
@@ -70,8 +80,8 @@ module vca_cand_buffer (
       in_flight <= 1'b0;
     end else begin
       write_pointer <= write_pointer + 9'(push);
-      read_pointer <= read_pointer + 9'(read_go);
-      count <= count + 10'(push) - 10'(read_go);
+      read_pointer <= read_go ? read_pointer_next : read_pointer;
+      count <= read_go ? count_read : count_pushed;
       in_flight <= read_go;
     end
   end

@@ -6,7 +6,8 @@
 // next one of the same class always reads the updated word. A mailbox class
 // write uses a free SRAM cycle and waits while its class is in flight. A read
 // starts only when the candidate buffer has room, so the record is never
-// dropped.
+// dropped. The stage registers load in every cycle, because each stage's
+// values are used only in the cycle after its valid bit.
 module vca_class_unit (
   input  logic             clk,
   input  logic             rst_n,
@@ -147,10 +148,8 @@ module vca_class_unit (
   end
 
   always_ff @(posedge clk) begin
-    if (read_go) begin
-      read_mean <= mean;
-      read_tag <= mean_tag;
-    end
+    read_mean <= mean;
+    read_tag <= mean_tag;
   end
 
   // compare terms
@@ -169,16 +168,14 @@ module vca_class_unit (
   end
 
   always_ff @(posedge clk) begin
-    if (read_valid) begin
-      compare_mean <= read_mean;
-      compare_tag <= read_tag;
-      compare_class_mean <= class_mean;
-      compare_open_margin <= open_margin;
-      compare_short_margin <= short_margin;
-      compare_diff <= signed'({1'b0, read_mean}) - signed'({1'b0, class_mean});
-      compare_low <= 13'(read_mean) + 13'({open_margin, 4'b0000});
-      compare_high <= 13'(class_mean) + 13'({short_margin, 4'b0000});
-    end
+    compare_mean <= read_mean;
+    compare_tag <= read_tag;
+    compare_class_mean <= class_mean;
+    compare_open_margin <= open_margin;
+    compare_short_margin <= short_margin;
+    compare_diff <= signed'({1'b0, read_mean}) - signed'({1'b0, class_mean});
+    compare_low <= 13'(read_mean) + 13'({open_margin, 4'b0000});
+    compare_high <= 13'(class_mean) + 13'({short_margin, 4'b0000});
   end
 
   // flags and rounded step
@@ -200,22 +197,19 @@ module vca_class_unit (
   end
 
   always_ff @(posedge clk) begin
-    if (compare_valid) begin
-      write_mean <= compare_mean;
-      write_tag <= compare_tag;
-      write_class_mean <= compare_class_mean;
-      write_open_margin <= compare_open_margin;
-      write_short_margin <= compare_short_margin;
-      write_open <= compare_low < 13'(compare_class_mean);
-      write_short <= 13'(compare_mean) > compare_high;
-      write_step <= (14'(compare_diff) + rounding) >>> class_k;
-    end
+    write_mean <= compare_mean;
+    write_tag <= compare_tag;
+    write_class_mean <= compare_class_mean;
+    write_open_margin <= compare_open_margin;
+    write_short_margin <= compare_short_margin;
+    write_open <= compare_low < 13'(compare_class_mean);
+    write_short <= 13'(compare_mean) > compare_high;
+    write_step <= (14'(compare_diff) + rounding) >>> class_k;
   end
 
   // write-back and candidate
   assign new_class_mean = 12'(14'(write_class_mean) + write_step);
 
-  assign cand_push = write_valid && (write_open || write_short || cand_all);
   logic [5:0] write_class;
   logic [1:0] write_stripe;
   logic [4:0] write_instance;
@@ -223,6 +217,8 @@ module vca_class_unit (
   logic [9:0] write_count;
 
   assign {write_class, write_stripe, write_instance, write_contact, write_count} = write_tag;
+
+  assign cand_push = write_valid && (write_open || write_short || cand_all);
 
   assign cand_record = {candidates[9:0], write_short, write_open, write_stripe, write_instance, write_contact,
                         write_class, write_class_mean, write_mean, write_count};

@@ -94,8 +94,11 @@ module vca_mean_divider #(
     end
   end
 
+  // A result moves only into an empty output register, so that the consumer's
+  // ready stays off the divider's load enables. The consumer takes a result
+  // within three cycles, so this costs no throughput.
   assign finish = busy && step == 2'd3;
-  assign deliver = finish && (!out_valid || out_ready);
+  assign deliver = finish && !out_valid;
   assign load = staged && (!busy || deliver);
 
   always_ff @(posedge clk) begin
