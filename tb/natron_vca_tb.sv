@@ -325,11 +325,109 @@ module natron_vca_tb;
       backpressure_run = 0;
     end
 
-    if (scan_active && cycle - last_accept_cycle > stall_limit) begin
+    if (scan_active && !streams_finished(step_mask) && cycle - last_accept_cycle > stall_limit) begin
       fail($sformatf("no pixel beat accepted for %0d cycles (accepted %0d %0d %0d %0d of %0d)", stall_limit,
                      scan_count[0], scan_count[1], scan_count[2], scan_count[3], case_beats));
     end
   end
+
+  // Software commands run one at a time in one process. Verilator inlines every task call,
+  // so the long bodies are called from here only and the tests go through small wrappers.
+  typedef enum int {
+    OP_WRITE,
+    OP_WAIT_VALUE,
+    OP_WAIT_NOT_BUSY,
+    OP_APPLY,
+    OP_FINISH,
+    OP_CHECK
+  } operation_t;
+
+  typedef struct {
+    operation_t  operation;
+    logic [11:0] address;
+    logic [31:0] data;
+    logic [31:0] mask;
+    int          limit;
+    string       what;
+    int          id;
+  } command_t;
+
+  command_t    command_queue [$];
+  logic [31:0] command_result [int];
+  int          command_next = 0;
+
+  task automatic command(input operation_t operation, input logic [11:0] address, input logic [31:0] data,
+                         input logic [31:0] mask, input int limit, input string what, output logic [31:0] result);
+    command_t entry;
+    entry.operation = operation;
+    entry.address = address;
+    entry.data = data;
+    entry.mask = mask;
+    entry.limit = limit;
+    entry.what = what;
+    entry.id = command_next;
+    command_next++;
+    command_queue.push_back(entry);
+    while (!command_result.exists(entry.id)) begin
+      @(posedge ring_clk);
+      #0.02;
+    end
+    result = command_result[entry.id];
+    command_result.delete(entry.id);
+  endtask
+
+  initial begin : software
+    command_t entry;
+    logic [31:0] result;
+    forever begin
+      while (command_queue.size() == 0) begin
+        @(posedge ring_clk);
+        #0.015;
+      end
+      entry = command_queue.pop_front();
+      result = '0;
+      case (entry.operation)
+        OP_WRITE: do_write_setting(entry.address, entry.data);
+        OP_WAIT_VALUE: u_ring.wait_value(entry.address, entry.mask, entry.data, entry.limit, entry.what, result);
+        OP_WAIT_NOT_BUSY: u_ring.wait_not_busy(entry.limit, entry.what);
+        OP_APPLY: do_apply_registers(entry.address[0], entry.address[1], entry.data, entry.mask);
+        OP_FINISH: do_finish_scan();
+        default: do_check_scan(int'(entry.data), entry.what);
+      endcase
+      command_result[entry.id] = result;
+    end
+  end
+
+  task automatic write_setting(input logic [11:0] address, input logic [31:0] data);
+    logic [31:0] result;
+    command(OP_WRITE, address, data, '0, 0, "", result);
+  endtask
+
+  task automatic wait_register(input logic [11:0] address, input logic [31:0] mask, input logic [31:0] want,
+                               input int limit, input string what, output logic [31:0] value);
+    command(OP_WAIT_VALUE, address, want, mask, limit, what, value);
+  endtask
+
+  task automatic wait_not_busy(input int limit, input string what);
+    logic [31:0] result;
+    command(OP_WAIT_NOT_BUSY, '0, '0, '0, limit, what, result);
+  endtask
+
+  task automatic apply_registers(input bit with_map, input bit with_classes,
+                                 input logic [31:0] ctrl_set, input logic [31:0] ctrl_clear);
+    logic [31:0] result;
+    command(OP_APPLY, {10'b0, with_classes, with_map}, ctrl_set, ctrl_clear, 0, "", result);
+  endtask
+
+  task automatic finish_scan();
+    logic [31:0] result;
+    command(OP_FINISH, '0, '0, '0, 0, "", result);
+  endtask
+
+  task automatic check_scan(input int exact_stripes, input string what);
+    logic [31:0] result;
+    command(OP_CHECK, '0, 32'(exact_stripes), '0, 0, what, result);
+  endtask
 
   // waiting
   task automatic wait_cycles(input int count);
@@ -421,7 +519,7 @@ module natron_vca_tb;
   endtask
 
   // register writes with the bench's own bookkeeping
-  task automatic write_setting(input logic [11:0] address, input logic [31:0] data);
+  task automatic do_write_setting(input logic [11:0] address, input logic [31:0] data);
     if (address == REG_CTRL) begin
       ready_forbidden = ready_forbidden & ~data[3:0];
       u_ring.write_reg(address, data);
@@ -496,8 +594,8 @@ module natron_vca_tb;
   endfunction
 
   // the case's register writes in order; CTRL bits can be forced
-  task automatic apply_registers(input bit with_map, input bit with_classes,
-                                 input logic [31:0] ctrl_set, input logic [31:0] ctrl_clear);
+  task automatic do_apply_registers(input bit with_map, input bit with_classes,
+                                    input logic [31:0] ctrl_set, input logic [31:0] ctrl_clear);
     logic [11:0] address;
     logic [31:0] data;
     for (int i = 0; i < case_writes; i++) begin
@@ -512,7 +610,7 @@ module natron_vca_tb;
       if (address == REG_CTRL) begin
         data = (data | ctrl_set) & ~ctrl_clear;
       end
-      write_setting(address, data);
+      do_write_setting(address, data);
     end
     u_ring.drain();
     settle_offset();
@@ -528,7 +626,7 @@ module natron_vca_tb;
 
   task automatic wait_core_ready(input string what);
     logic [31:0] value;
-    u_ring.wait_value(REG_STATUS, 32'h3, 32'h1, 400, what, value);
+    wait_register(REG_STATUS, 32'h3, 32'h1, 400, what, value);
   endtask
 
   // checks after a scan
@@ -655,7 +753,7 @@ module natron_vca_tb;
   endtask
 
   // flush if the case asks for it, then wait for every record
-  task automatic finish_scan();
+  task automatic do_finish_scan();
     logic [31:0] value;
     longint quiet_cycles;
     if (case_flags[1]) begin
@@ -697,7 +795,7 @@ module natron_vca_tb;
     end
   endtask
 
-  task automatic check_scan(input int exact_stripes, input string what);
+  task automatic do_check_scan(input int exact_stripes, input string what);
     u_candidate.check_scan(exact_stripes, what);
     check_counters(what);
     if (case_offsets > 0) begin
@@ -836,7 +934,8 @@ module natron_vca_tb;
     check_scan(case_flags[1] ? 4'h7 : 4'hF, "dense");
   endtask
 
-  // classes with cand_all as the case sets it, then with cand_all 1 under backpressure
+  // classes with cand_all as the case sets it, then again with cand_all 1 from the class words
+  // the model leaves, then the workload under a long cand_ready low
   task automatic test_classes();
     longint first_record;
     logic [27:0] class_after [0:63];
@@ -859,6 +958,15 @@ module natron_vca_tb;
     end else begin
       apply_registers(0, 1, 32'h800, '0);
     end
+    u_candidate.ready_percent = 50;
+    run_scan("classes with cand_all 1", 0, "");
+
+    // a cell row can only start once the row two before has drained, so a scan of three
+    // tile rows is needed for the candidate buffer to hold pix_ready low
+    core_reset(40, 1);
+    wait_core_ready("classes before the backpressure scan");
+    load_case("workload");
+    apply_registers(1, 1, '0, '0);
     u_candidate.ready_percent = 100;
     start_scan();
     fork
@@ -882,7 +990,7 @@ module natron_vca_tb;
     u_candidate.ready_percent = 70;
     wait_streams();
     finish_scan();
-    check_scan(4'hF, "classes with backpressure");
+    check_scan(4'hF, "workload under backpressure");
   endtask
 
   // markers out of place on three stripes; results must not change
@@ -907,7 +1015,7 @@ module natron_vca_tb;
     write_setting(REG_CMD, 32'h2);
     expected_marker_err = '0;
     flushed = 0;
-    u_ring.wait_value(REG_STATUS, 32'hFF8, 32'h0, 200, "sticky flags cleared", value);
+    wait_register(REG_STATUS, 32'hFF8, 32'h0, 200, "sticky flags cleared", value);
     check_status("markers after clear");
   endtask
 
@@ -983,7 +1091,7 @@ module natron_vca_tb;
       write_setting(REG_CLASS_ADDR, 32'(target));
       write_index = u_candidate.add_pending(target, word);
       u_ring.write_reg(REG_CLASS_DATA, 32'(word));
-      u_ring.wait_not_busy(400, "class margin write");
+      wait_not_busy(400, "class margin write");
       u_candidate.set_landed(target, write_index, $realtime);
     end
     note($sformatf("six class writes to class %0d landed after %0d of its records", target,
@@ -1022,6 +1130,40 @@ module natron_vca_tb;
     apply_registers(0, 0, '0, '0);
   endtask
 
+  // clk cycles from a request's sampling edge until the transfer is over, the longer of
+  // a settings round trip and a mailbox write, plus a ring cycle
+  task automatic transfer_cycles_measure(output int cycles);
+    int tag;
+    longint start;
+    logic [31:0] value;
+    bit served;
+    logic [31:0] offset;
+    int settings;
+    int mailbox;
+
+    offset = ofs_value ^ 32'h0001_0001;
+    u_ring.send(1, REG_OFS, offset, 0, tag);
+    u_ring.wait_sampled(tag);
+    start = cycle;
+    u_ring.wait_done(tag, value, served);
+    ofs_value = offset;
+    wait_register(REG_OFS_NOW, 32'h03FF_03FF, offset, 100, "settings round trip", value);
+    settings = int'(cycle - start);
+
+    write_setting(REG_CLASS_ADDR, 32'(class_address));
+    u_ring.drain();
+    u_ring.send(1, REG_CLASS_DATA, 32'(class_words[class_address]), 0, tag);
+    u_ring.wait_sampled(tag);
+    start = cycle;
+    u_ring.wait_done(tag, value, served);
+    wait_not_busy(400, "timed mailbox write");
+    mailbox = int'(cycle - start);
+
+    cycles = (settings > mailbox ? settings : mailbox) + 9;
+    note($sformatf("settings round trip %0d clk cycles, mailbox write %0d clk cycles; the sweeps cover %0d",
+                   settings, mailbox, cycles));
+  endtask
+
   // resets at their minimum length, alone and together, across settings and mailbox transfers
   task automatic test_resets();
     logic [31:0] value;
@@ -1036,8 +1178,9 @@ module natron_vca_tb;
     logic [27:0] poison_class;
     int lead;
     int sweep;
+    int ring_sweep;
 
-    sweep = 48;
+    sweep = 0;
     void'($value$plusargs("sweep=%d", sweep));
 
     power_on(1);
@@ -1063,6 +1206,11 @@ module natron_vca_tb;
       case_class[c] = class_words[c];
     end
 
+    // the sweeps cover a whole transfer: a settings round trip, or a mailbox write until busy falls
+    if (sweep == 0) begin
+      transfer_cycles_measure(sweep);
+    end
+
     // core reset in each clk cycle of a settings transfer, after odd and even numbers of writes
     for (int p = 0; p < sweep; p++) begin
       for (int n = 0; n <= p % 3; n++) begin
@@ -1078,7 +1226,7 @@ module natron_vca_tb;
       u_ring.wait_done(tag, value, served);
       ofs_value = offset;
       wait_core_ready("settings transfer cut by a core reset");
-      u_ring.wait_value(REG_OFS_NOW, 32'h03FF_03FF, offset, 40, "OFS after a core reset in a settings transfer", value);
+      wait_register(REG_OFS_NOW, 32'h03FF_03FF, offset, 40, "OFS after a core reset in a settings transfer", value);
     end
     note($sformatf("core reset swept over %0d cycles of a settings transfer", sweep));
 
@@ -1106,29 +1254,30 @@ module natron_vca_tb;
         class_words[target] = case_class[target];
         u_candidate.set_class(target, case_class[target]);
       end
-      u_ring.wait_not_busy(400, "mailbox write cut by a core reset");
+      wait_not_busy(400, "mailbox write cut by a core reset");
       wait_core_ready("mailbox transfer cut by a core reset");
     end
     note($sformatf("core reset swept over %0d cycles of mailbox transfers", sweep));
 
     // ring reset in each ring cycle of a settings transfer
-    for (int q = 0; q < 8; q++) begin
+    ring_sweep = int'($ceil(sweep * clk_period_ns / RING_PERIOD_NS)) + 1;
+    for (int q = 0; q < ring_sweep; q++) begin
       offset = {6'b0, 10'($urandom), 6'b0, 10'($urandom)};
       u_ring.send(1, REG_OFS, offset, 0, tag);
       u_ring.wait_sampled(tag);
       wait_ring_cycles(q);
       ring_reset(4, 1);
       u_ring.wait_done(tag, value, served);
-      u_ring.wait_value(REG_OFS_NOW, 32'h03FF_03FF, 32'h0, 40, "OFS_NOW after a ring reset", value);
+      wait_register(REG_OFS_NOW, 32'h03FF_03FF, 32'h0, 40, "OFS_NOW after a ring reset", value);
       u_ring.read_reg(REG_STATUS, value);
       if (!value[ST_CORE_READY]) begin
         fail("a ring reset alone took core_ready down");
       end
     end
-    note("ring reset swept over a settings transfer");
+    note($sformatf("ring reset swept over %0d ring cycles of a settings transfer", ring_sweep));
 
     // ring reset in each ring cycle of a mailbox transfer; the write may be lost
-    for (int q = 0; q < 8; q++) begin
+    for (int q = 0; q < ring_sweep; q++) begin
       target = map_list[(q * 5) % map_list.size()];
       write_setting(REG_MAP_ADDR, 32'(target));
       write_setting(REG_MAP_LO, map_words[target][31:0]);
@@ -1137,10 +1286,10 @@ module natron_vca_tb;
       wait_ring_cycles(q);
       ring_reset(4, 1);
       u_ring.wait_done(tag, value, served);
-      u_ring.wait_not_busy(400, "mailbox write cut by a ring reset");
+      wait_not_busy(400, "mailbox write cut by a ring reset");
       write_map_word(target, map_words[target]);
     end
-    note("ring reset swept over a mailbox transfer");
+    note($sformatf("ring reset swept over %0d ring cycles of a mailbox transfer", ring_sweep));
 
     // both resets together at their minimum length
     for (int k = 0; k < 3; k++) begin
@@ -1160,7 +1309,7 @@ module natron_vca_tb;
       join
       u_ring.wait_done(tag, value, served);
       wait_core_ready("both resets together");
-      u_ring.wait_value(REG_OFS_NOW, 32'h03FF_03FF, 32'h0, 40, "OFS_NOW after both resets", value);
+      wait_register(REG_OFS_NOW, 32'h03FF_03FF, 32'h0, 40, "OFS_NOW after both resets", value);
     end
     note("both resets together at their minimum length");
 
@@ -1172,7 +1321,9 @@ module natron_vca_tb;
     check_offsets_midway = 0;
     start_scan();
     lead = first_enabled(step_mask);
-    wait_count(lead, (LINES_PER_TILE_ROW * (case_tile_rows >= 2 ? 1 : 0) + 40) * BEATS_PER_LINE + 33);
+    // line 20 comes before any cell row is finished, so no record is in the class unit while
+    // the ring's reset values (cand_all 0) reach the core
+    wait_count(lead, 20 * BEATS_PER_LINE + 33);
     ring_reset(8, 1);
     wait_ring_cycles(20);
     u_ring.read_reg(REG_STATUS, value);
@@ -1205,7 +1356,14 @@ module natron_vca_tb;
     endcase
     void'($value$plusargs("case=%s", case_name));
 
-    watchdog_us = 400.0;
+    // about twice each run's length
+    case (test_name)
+      "classes": watchdog_us = 450.0;
+      "resets": watchdog_us = 400.0;
+      "drift", "rowstep", "markers", "restart": watchdog_us = 320.0;
+      "workload", "hazards": watchdog_us = 250.0;
+      default: watchdog_us = 200.0;
+    endcase
     void'($value$plusargs("watchdog_us=%f", watchdog_us));
     fork
       begin
