@@ -395,6 +395,7 @@ module natron_vca
     .rst_n   (core_rst_n),
     .enable  (cfg_en),
     .restart (flush),
+    .ready   (pix_ready),
     .accept  (pix_accept),
     .hold    (cfg_hold)
   );

@@ -1,13 +1,8 @@
 // Class unit: mean, class lookup, open and short flags, class mean update and
-// candidate records.
-// A record's class word is read from the class SRAM, compared and updated over
-// three cycles and written back in the fourth. A read starts only when no
-// record is between read and write-back, so one record is in flight and the
-// next one of the same class always reads the updated word. A mailbox class
-// write uses a free SRAM cycle and waits while its class is in flight. A read
-// starts only when the candidate buffer has room, so the record is never
-// dropped. The stage registers load in every cycle, because each stage's
-// values are used only in the cycle after its valid bit.
+// candidate records. A record's class word is read, compared and updated over
+// three cycles and written back in the fourth, and a read starts only when no
+// record is in flight and the candidate buffer has room. A mailbox class write
+// takes a free SRAM cycle and waits while its class is in flight.
 module vca_class_unit (
   input  logic             clk,
   input  logic             rst_n,
@@ -138,7 +133,8 @@ module vca_class_unit (
     .rdata (sram_rdata)
   );
 
-  // read
+  // read; the stage registers load in every cycle and are used only under
+  // their valid bits
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       read_valid <= 1'b0;

@@ -1,10 +1,9 @@
 // Offset filter along one axis and the offset output register.
-// F (units of 1/4,096 pixel) moves by ((m << 8) - F) >>> k toward the measured
-// offset m = 16 * base + d, clamped to -512 and 511. Because d << 8 is a
-// multiple of 2^k, we split the step into ((base << 12) - F) >>> k, formed
-// while the fit runs, and d << (8 - k), added in the one cycle after the fit.
-// The step toward the clamp value on the side of base is formed alongside, and
-// a compare of d against the room left by 16 * base picks it.
+// F (1/4,096 pixel) moves by ((m << 8) - F) >>> k toward m = 16 * base + d,
+// clamped to -512 and 511. Because d << 8 is a multiple of 2^k, the step is
+// split into ((base << 12) - F) >>> k, formed while the fit runs, and
+// d << (8 - k), added in the cycle after it. The step toward the clamp value
+// is formed alongside and taken when d overruns the room left by 16 * base.
 module vca_drift_filter #(
   parameter int BW = 8
 ) (

@@ -1,12 +1,10 @@
 // Drift tracker: pairs the stripes' correlation sets, fits the peak and
-// filters the offset that goes back to the stripes.
-// Each stripe's latest set is kept in a gated register bank. When every
-// enabled stripe holds a new set of one tile with one grid center, the sets
-// are added shift by shift, the peak is searched in the center row, and the
-// two axis fits and filters follow, eleven register stages from corr_ to ofs_.
-// A stripe sends one set per 16 accepted beats, so the pairwise and total sums
-// are held in gated banks until the next set and the later stages read them
-// while they are stable. A load of the offset cancels an update in flight.
+// filters the offset that goes back to the stripes, eleven register stages
+// from corr_ to ofs_. When every enabled stripe holds a new set of one tile
+// with one grid center, the sets are added shift by shift and the peak is
+// searched in the center row. A stripe sends one set per 16 accepted beats, so
+// the sums are held in gated banks and the later stages read them while they
+// are stable.
 module vca_drift_tracker
   import vca_pkg::*;
 (

@@ -1,9 +1,8 @@
 // Mailbox for map and class SRAM writes, posted from the ring.
-// The ring holds the posted word and raises req; the core takes it once its
-// settings have landed, makes the write and then raises ack. A map word is
-// written at once; a class word waits for the class unit. A core reset before
-// ack leaves req up, so the write is made after the reset. A ring reset drops
-// req, and a write that the core has not finished by then is dropped.
+// The ring holds the posted word and raises req, and the core takes it once its
+// settings have landed, makes the write and then raises ack. A core reset
+// before ack leaves req up, so the write is made after the reset, while a ring
+// reset drops req and with it a write that the core has not finished.
 module vca_mailbox_cdc (
   input  logic        ring_clk,
   input  logic        ring_rst_n,

@@ -1,9 +1,8 @@
 // Settings copy from the ring registers to the core shadow registers.
-// The ring side takes a snapshot of every setting and its pending events and
-// raises req; the core copies the snapshot and raises ack; both then fall.
-// A ring reset, and the core's request after its own reset, each start one
-// full copy. Events of the first copy after a core reset are dropped, and that
-// copy always loads the offset.
+// The ring side snapshots every setting with its pending events and raises
+// req, and the core copies the snapshot and raises ack. A ring reset, and the
+// core's request after its own reset, each start one full copy. The first copy
+// after a core reset drops its events and always loads the offset.
 module vca_settings_cdc #(
   parameter int DATA_W = 8
 ) (

@@ -1,14 +1,15 @@
 // Step keeping between the four stripes.
-// We keep the accepted-beat lead of every enabled stripe over every other one
-// and hold the pix_ready of a stripe that could otherwise get more than two
-// beats ahead. A stripe drops pix_ready one cycle after cfg_hold, so one more
-// beat can still be accepted after the decision, and the rule counts it
-// whenever the stripe is not already held.
+// We keep the lead in accepted beats of every enabled stripe over every other
+// one and hold a stripe whose lead, plus the beat it may still take in the
+// cycle before cfg_hold acts, would reach two. Beats are counted from
+// pixN_valid and pixN_ready at the top's ports, because sts_beat comes a cycle
+// later and that loop would let a stripe run three beats ahead at full rate.
 module vca_step_keeper (
   input  logic       clk,
   input  logic       rst_n,
   input  logic [3:0] enable,
   input  logic       restart,
+  input  logic [3:0] ready,
   input  logic [3:0] accept,
   output logic [3:0] hold
 );
@@ -17,6 +18,13 @@ module vca_step_keeper (
   logic signed [2:0] lead [4][4];
   logic signed [3:0] lead_next [4][4];
   logic [3:0] hold_next;
+  logic [3:0] active;
+
+  // A stripe still takes beats for two cycles after cfg_en falls, so it takes
+  // part while it shows pix_ready. Leads are kept while stripes are disabled,
+  // so that a ring reset in mid-scan, which disables every stripe for a while,
+  // loses no difference; they saturate at 3 for a stripe that stays stopped.
+  assign active = enable | ready;
 
   always_comb begin
     for (int s = 0; s < 4; s++) begin
@@ -33,12 +41,12 @@ module vca_step_keeper (
       hold_next[s] = 1'b0;
       for (int j = 0; j < 4; j++) begin
         if (s < j) begin
-          if (enable[s] && enable[j] && (lead_next[s][j] + signed'({3'b000, !hold[s]}) >= 4'sd2)) begin
+          if (active[s] && active[j] && (lead_next[s][j] + signed'({3'b000, !hold[s]}) >= 4'sd2)) begin
             hold_next[s] = 1'b1;
           end
         end
         if (j < s) begin
-          if (enable[s] && enable[j] && (signed'({3'b000, !hold[s]}) - lead_next[j][s] >= 4'sd2)) begin
+          if (active[s] && active[j] && (signed'({3'b000, !hold[s]}) - lead_next[j][s] >= 4'sd2)) begin
             hold_next[s] = 1'b1;
           end
         end
@@ -50,8 +58,12 @@ module vca_step_keeper (
     for (int s = 0; s < 4; s++) begin
       for (int j = 0; j < 4; j++) begin
         if (s < j) begin
-          if (!rst_n || restart || !enable[s] || !enable[j]) begin
+          if (!rst_n || restart) begin
             lead[s][j] <= '0;
+          end else if (lead_next[s][j] > 4'sd3) begin
+            lead[s][j] <= 3'sd3;
+          end else if (lead_next[s][j] < -4'sd3) begin
+            lead[s][j] <= -3'sd3;
           end else begin
             lead[s][j] <= 3'(lead_next[s][j]);
           end

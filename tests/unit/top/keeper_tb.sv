@@ -1,6 +1,6 @@
 // Unit testbench of vca_step_keeper with four stand-in stripes whose
-// pix_ready is a register that falls one cycle after cfg_hold, as the
-// partition interface states.
+// pix_ready is a register that falls one cycle after cfg_hold and two cycles
+// after cfg_en, as in the partition.
 module keeper_tb;
 
   logic       clk = 1'b0;
@@ -19,6 +19,7 @@ module keeper_tb;
     .rst_n   (rst_n),
     .enable  (enable),
     .restart (restart),
+    .ready   (ready),
     .accept  (accept),
     .hold    (hold)
   );
@@ -33,9 +34,12 @@ module keeper_tb;
   longint beats [4];
   longint total = 0;
 
+  logic [3:0] enable_held = '0;
+
   always @(posedge clk) begin
+    enable_held <= enable;
     for (int s = 0; s < 4; s++) begin
-      ready[s] <= rst_n && enable[s] && !hold[s] && $urandom_range(1, 100) > stall_percent;
+      ready[s] <= rst_n && enable_held[s] && !hold[s] && $urandom_range(1, 100) > stall_percent;
       if (accept[s]) begin
         beats[s] <= beats[s] + 1;
       end
@@ -127,6 +131,20 @@ module keeper_tb;
       $display("ERROR: %0d beats after stripe 3 was disabled", total - total_before);
       errors++;
     end
+
+    // every stripe disabled in mid-scan and enabled again, as a ring reset does
+    stopped = '0;
+    new_scan();
+    enable = 4'hF;
+    valid_percent = 70;
+    stall_percent = 10;
+    for (int n = 0; n < 20; n++) begin
+      repeat ($urandom_range(20, 200)) @(negedge clk);
+      enable = 4'h0;
+      repeat ($urandom_range(1, 30)) @(negedge clk);
+      enable = 4'hF;
+    end
+    repeat (100) @(negedge clk);
 
     // two stripes only, with gaps
     enable = 4'b0101;
