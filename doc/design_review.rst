@@ -70,8 +70,8 @@ plusarg in ``designs/natron_vca.json``.
        so the next tile starts from old sums.
      - medium
      - The clock-gate wrapper ORs the synchronous reset into every enable.
-     - bench ``resets`` (fresh scan after a mid-tile reset); four-state
-       simulation after reset
+     - bench ``resets`` (fresh scan after a mid-tile reset); stripe unit test
+       (reset mid-tile, then a scan with correct sums)
    * - DR-8
      - A mailbox margin write lands between the class unit's read and
        write-back of the same class and is overwritten.

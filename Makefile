@@ -1,0 +1,49 @@
+# Natron-VCA: top-level targets. Flow stages live in flow/Makefile.
+
+NUM_CORES ?= 8
+
+.PHONY: ci test model cases bench xcheck unit synth place check-floorplan early signoff-function
+
+# the README's test command
+ci:
+	scripts/ci.sh
+
+test: ci
+
+# reference model and its cases
+model:
+	python3 -m pytest -q model
+
+cases:
+	python3 model/gen_cases.py
+
+# RTL simulation
+bench:
+	tb/run_bench.sh
+
+xcheck:
+	tests/xcheck/run.sh
+
+unit:
+	tests/unit/acc/run.sh
+	tests/unit/stripe/run.sh
+	tests/unit/top/run.sh
+
+# flow
+synth:
+	$(MAKE) -C flow synth NUM_CORES=$(NUM_CORES)
+
+place:
+	$(MAKE) -C flow all NUM_CORES=$(NUM_CORES)
+
+check-floorplan:
+	$(MAKE) -C flow check-floorplan NUM_CORES=$(NUM_CORES)
+
+# sign-off groups that run today
+signoff-function:
+	signoff run signoff/vca_stripe.toml --only lock,design,bench,coverage,mutants --out build/signoff/function-vca_stripe
+	signoff run signoff/natron_vca.toml --only lock,design,bench,coverage,mutants --out build/signoff/function-natron_vca
+
+early:
+	signoff run signoff/vca_stripe.toml --early build/vca_stripe/3_place.odb
+	signoff run signoff/natron_vca.toml --early build/natron_vca/1_synth.v
