@@ -567,6 +567,7 @@ module natron_vca_tb;
         || case_records > MAX_RECORDS || case_offsets > 1024) begin
       fail($sformatf("case %s: info.hex unreadable or out of range (beats %0d, writes %0d, records %0d)",
                      name, case_beats, case_writes, case_records));
+      return;
     end
     $readmemh({case_dir, "/regs.hex"}, writes);
     for (int i = 0; i < 1024; i++) begin
