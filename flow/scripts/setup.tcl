@@ -1,0 +1,61 @@
+# Libraries, corners and threads shared by every stage
+set level $::env(LEVEL)
+set platform $::env(PLATFORM_DIR)
+set build build/$level
+set_thread_count $::env(NUM_CORES)
+
+# Macros of each level, with the hardened partition at the top
+set macro_names(vca_stripe) {fakeram7_256x32 fakeram_256x64 fakeregfile_128x64}
+set macro_names(natron_vca) {fakeram_256x64 fakeram7_64x28}
+set sram_names $macro_names($level)
+
+source $platform/liberty_suppressions.tcl
+
+# Setup at SS, hold at FF. The SRAMs have a typical view only, so both corners
+# read it and the SDC derates it. A timing view of the partition is written in
+# a session of its own corner, because with several corners loaded every view
+# gets the slow clock-to-output.
+set corner_tags {slow SS fast FF}
+if {[info exists ::env(VIEW_CORNER)]} {
+  set corner_tags [list $::env(VIEW_CORNER) [dict get {slow SS typical TT fast FF} $::env(VIEW_CORNER)]]
+}
+define_corners {*}[dict keys $corner_tags]
+foreach {corner tag} $corner_tags {
+  foreach vt {LVT SLVT} {
+    foreach family {AO INVBUF OA SEQ SIMPLE} {
+      foreach lib [glob $platform/lib/NLDM/asap7sc7p5t_${family}_${vt}_${tag}_nldm_2*.lib*] {
+        read_liberty -corner $corner $lib
+      }
+    }
+  }
+  foreach name $sram_names {
+    read_liberty -corner $corner $platform/lib/NLDM/$name.lib
+  }
+  if {$level eq "natron_vca"} {
+    read_liberty -corner $corner build/vca_stripe/vca_stripe_$corner.lib
+  }
+}
+
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+read_lef $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef
+read_lef $platform/lef/asap7sc7p5t_28_SL_1x_220121a.lef
+foreach name $sram_names {
+  read_lef $platform/lef/$name.lef
+}
+if {$level eq "natron_vca"} {
+  read_lef build/vca_stripe/vca_stripe.lef
+}
+
+# Cells the platform bars, the flop without a scan twin, and SLVT until a
+# repair step allows it
+set barred_cells {*/*x1p*_ASAP7* */*xp*_ASAP7* */DFFHQx4* */ICGx2* */ICGx3* */ICGx4* */ICGx5* */ICGx6* */ICGx8* */*_SL}
+
+# Barred cells, routing layers and their RC for estimates, once a design is loaded
+set top_layer(vca_stripe) M6
+set top_layer(natron_vca) M7
+
+proc prepare_design {} {
+  set_dont_use [get_lib_cells $::barred_cells]
+  set_routing_layers -signal M2-$::top_layer($::level) -clock M4-$::top_layer($::level)
+  source $::platform/setRC.tcl
+}

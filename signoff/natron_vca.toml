@@ -1,0 +1,66 @@
+# Natron-VCA top level: implementation settings
+include = "signoff/natron_vca.limits.toml"
+design = "designs/natron_vca.json"
+
+[files]
+synth = "build/natron_vca/1_synth.v"
+odb = "build/natron_vca/6_final.odb"
+gds = "build/natron_vca/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/natron_vca.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/natron_vca.sdc"]
+
+# The partition, hardened once and placed four times
+[[macro]]
+name = "vca_stripe"
+lef = "build/vca_stripe/vca_stripe.lef"
+gds = "build/vca_stripe/6_final.gds"
+lib = { slow = "build/vca_stripe/vca_stripe_slow.lib", typical = "build/vca_stripe/vca_stripe_typical.lib", fast = "build/vca_stripe/vca_stripe_fast.lib" }
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["rtl/models/fakeram_256x64.sv"]
+
+[[macro]]
+name = "fakeram7_64x28"
+model = ["rtl/models/fakeram7_64x28.sv"]
+
+# SRAMs inside the partition
+[[macro]]
+name = "fakeram7_256x32"
+model = ["rtl/models/fakeram7_256x32.sv"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["rtl/models/fakeregfile_128x64.sv"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the flow swaps every flop for an SDFH and stitches the top's four chains after global placement"
+
+# Clock domain crossings
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "ring_rst_n"]
+modes = ["func"]
+reason = "asynchronous reset inputs, each into the two-stage synchronizer of its own domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_settings_cdc.req", "u_settings_cdc.ack", "u_settings_cdc.wants",
+        "u_status_cdc.req", "u_status_cdc.ack",
+        "u_mailbox_cdc.req", "u_mailbox_cdc.ack",
+        "u_core_status.core_ready"]
+reason = "four-phase handshakes of the settings copy, the status copy and the mailbox, and the core's ready flag"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_settings_cdc.snap_*", "u_status_cdc.snap", "u_mailbox_cdc.snap_*"]
+reason = "snapshots held stable from request until acknowledge, taken on the synchronized request"

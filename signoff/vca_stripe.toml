@@ -1,0 +1,58 @@
+# Stripe partition: implementation settings
+include = "signoff/vca_stripe.limits.toml"
+design = "designs/vca_stripe.json"
+
+[files]
+synth = "build/vca_stripe/1_synth.v"
+odb = "build/vca_stripe/6_final.odb"
+gds = "build/vca_stripe/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/vca_stripe.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/vca_stripe.sdc"]
+
+[[macro]]
+name = "fakeram7_256x32"
+model = ["rtl/models/fakeram7_256x32.sv"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["rtl/models/fakeram_256x64.sv"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["rtl/models/fakeregfile_128x64.sv"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the flow swaps every flop for an SDFH and stitches four chains after global placement"
+
+# Port budgets, from the top floorplan. Every boundary path but the pixel
+# stream is one register-to-register hop between this partition's east edge
+# and the top's 50 um column.
+#
+# Pixel stream: the top's pins sit level with the partition's west pins, 8 um
+# away. The top's own budget of 380 ps plus its input buffer and that wire
+# (about 30 ps at SS) gives 410 ps, both ways.
+[[timing.port]]
+name = ["pix_*"]
+modes = ["func"]
+input_ns = [0.0, 0.41]
+output_ns = [0.0, 0.41]
+
+# East ports: the top side is its register's clock-to-output (about 60 ps at
+# SS) and up to 240 um of buffered wire, from the drift tracker at the middle
+# of the column to u_stripe0 or u_stripe3 (about 150 ps), plus its share of
+# uncertainty. We give that side 450 ps, which leaves it about 200 ps of
+# margin, and the partition 493 ps from its east edge to the register.
+[[timing.port]]
+name = ["rst_n", "ofs_*", "cfg_*", "drn_*", "corr_*", "sts_*"]
+modes = ["func"]
+input_ns = [0.0, 0.45]
+output_ns = [0.0, 0.45]
