@@ -104,6 +104,8 @@
   "macros": [
     "fakeram_256x64",
     "fakeram7_64x28",
+    "fakeram7_256x32",
+    "fakeregfile_128x64",
     "vca_stripe"
   ],
   "platform": "asap7",
