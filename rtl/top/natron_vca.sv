@@ -405,7 +405,7 @@ module natron_vca
     .clk        (clk),
     .rst_n      (core_rst_n),
     .scan_en    (scan_en),
-    .stripe_en  (stripe_en & {4{landed}}),
+    .stripe_en  (cfg_en),
     .track_en   (track_en),
     .drift_k    (drift_k),
     .load       (ofs_load),

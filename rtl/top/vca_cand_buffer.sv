@@ -25,21 +25,17 @@ module vca_cand_buffer (
   logic [1:0][63:0] bank_rdata;
   logic [63:0]      arrival;
 
-  logic             first_valid;
-  logic             second_valid;
-  logic [63:0]      first;
-  logic [63:0]      second;
-  logic             first_valid_next;
-  logic             second_valid_next;
-  logic [63:0]      first_next;
-  logic [63:0]      second_next;
+  logic [1:0][63:0] entry;
+  logic             head;
+  logic [1:0]       fill;
+  logic             filled;
 
   assign room = !count[9];
-  assign pop = first_valid && cand_ready;
-  assign held = 2'(first_valid) + 2'(second_valid) + 2'(in_flight);
+  assign pop = filled && cand_ready;
+  assign held = fill + 2'(in_flight);
 
   // The output register must have a place for the word a read returns.
-  assign read_go = count != '0
+  assign read_go = count != 10'(in_flight)
                 && !(push && write_pointer[0] == read_pointer[0])
                 && (held < 2'd2 || (held == 2'd2 && pop));
 
@@ -62,15 +58,12 @@ module vca_cand_buffer (
     );
   end
 
-  // cand_ready arrives late, so both outcomes of a read are formed first and
-  // read_go only selects
+  // cand_ready arrives late, so count takes a read off one cycle later, from
+  // in_flight, and the read pointer's increment is formed before read_go
+  // selects it. Room is then at worst one cycle late to reappear.
   logic [8:0] read_pointer_next;
-  logic [9:0] count_pushed;
-  logic [9:0] count_read;
 
   assign read_pointer_next = read_pointer + 9'd1;
-  assign count_pushed = count + 10'(push);
-  assign count_read = count_pushed - 10'd1;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -81,7 +74,7 @@ module vca_cand_buffer (
     end else begin
       write_pointer <= write_pointer + 9'(push);
       read_pointer <= read_go ? read_pointer_next : read_pointer;
-      count <= read_go ? count_read : count_pushed;
+      count <= count + 10'(push) - 10'(in_flight);
       in_flight <= read_go;
     end
   end
@@ -92,47 +85,30 @@ module vca_cand_buffer (
     end
   end
 
-  // output register
+  // output register: two entries used as a ring, so that cand_ready moves
+  // only the head and never the 64-bit data. A word arrives only when at most
+  // one entry is full, so its place does not depend on this cycle's pop.
   assign arrival = bank_rdata[flight_bank];
-
-  always_comb begin
-    if (pop) begin
-      first_next = second;
-      first_valid_next = second_valid;
-    end else begin
-      first_next = first;
-      first_valid_next = first_valid;
-    end
-    second_next = second;
-    second_valid_next = second_valid && !pop;
-
-    if (in_flight) begin
-      if (!first_valid_next) begin
-        first_next = arrival;
-        first_valid_next = 1'b1;
-      end else begin
-        second_next = arrival;
-        second_valid_next = 1'b1;
-      end
-    end
-  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      first_valid <= 1'b0;
-      second_valid <= 1'b0;
+      head <= 1'b0;
+      fill <= '0;
+      filled <= 1'b0;
     end else begin
-      first_valid <= first_valid_next;
-      second_valid <= second_valid_next;
+      head <= head ^ pop;
+      fill <= fill + 2'(in_flight) - 2'(pop);
+      filled <= fill + 2'(in_flight) - 2'(pop) != 2'd0;
     end
   end
 
   always_ff @(posedge clk) begin
-    first <= first_next;
-    second <= second_next;
+    if (in_flight) begin
+      entry[head ^ fill[0]] <= arrival;
+    end
   end
 
-  assign cand_valid = first_valid;
-  assign cand_data = first;
+  assign cand_valid = filled;
+  assign cand_data = entry[head];
 
 endmodule

@@ -14,20 +14,23 @@ module vca_drain_arbiter (
 );
 
   logic [3:0]       present;
-  logic [3:0][37:0] head;
+  logic [3:0][37:0] head_record;
   logic [3:0]       grant;
   logic [1:0]       last;
   logic [1:0]       chosen;
   logic             advance;
   logic             choose;
 
+  // Each buffer is a ring of two entries, so that the arbiter's choice moves
+  // only the head. A record arrives only while at most one entry is full, so
+  // its place does not depend on this cycle's grant.
   for (genvar s = 0; s < 4; s++) begin : g_buffer
-    logic [1:0]  count;
-    logic [1:0]  count_next;
-    logic [37:0] first;
-    logic [37:0] second;
-    logic        push;
-    logic        pop;
+    logic [1:0]       count;
+    logic [1:0]       count_next;
+    logic [1:0][37:0] entry;
+    logic             head;
+    logic             push;
+    logic             pop;
 
     assign push = drn_valid[s] && drn_ready[s];
     assign pop = grant[s];
@@ -36,26 +39,23 @@ module vca_drain_arbiter (
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         count <= '0;
+        head <= 1'b0;
         drn_ready[s] <= 1'b0;
       end else begin
         count <= count_next;
+        head <= head ^ pop;
         drn_ready[s] <= count_next < 2'd2;
       end
     end
 
     always_ff @(posedge clk) begin
-      if (pop) begin
-        first <= (count == 2'd2) ? second : drn_data[s];
-      end else if (count == 2'd0) begin
-        first <= drn_data[s];
-      end
       if (push) begin
-        second <= drn_data[s];
+        entry[head ^ count[0]] <= drn_data[s];
       end
     end
 
     assign present[s] = count != 2'd0;
-    assign head[s] = first;
+    assign head_record[s] = entry[head];
   end
 
   // next stream after the last one served
@@ -93,7 +93,7 @@ module vca_drain_arbiter (
 
   always_ff @(posedge clk) begin
     if (advance && choose) begin
-      out_data <= {chosen, head[chosen]};
+      out_data <= {chosen, head_record[chosen]};
     end
   end
 

@@ -42,6 +42,8 @@ module vca_drift_tracker
   logic [3:0][N_SHIFT*SUM_W-1:0] set_sum;
   logic [3:0]                    pending;
 
+  // A disabled stripe's sums are cleared here rather than masked in front of
+  // the adders, which keeps stripe_en's fanout off the sum stage.
   for (genvar s = 0; s < 4; s++) begin : g_set
     logic                     set_clk;
     logic [3:0]               tile_q;
@@ -51,7 +53,7 @@ module vca_drift_tracker
 
     vca_clock_gate u_gate (
       .clk       (clk),
-      .enable    (corr_valid[s]),
+      .enable    (corr_valid[s] || !stripe_en[s]),
       .reset     (!rst_n),
       .scan_en   (scan_en),
       .gated_clk (set_clk)
@@ -61,7 +63,11 @@ module vca_drift_tracker
       tile_q <= corr_tile[s];
       cx_q <= corr_cx[s];
       cy_q <= corr_cy[s];
-      sum_q <= corr_sum[s];
+      if (stripe_en[s]) begin
+        sum_q <= corr_sum[s];
+      end else begin
+        sum_q <= '0;
+      end
     end
 
     assign set_tile[s] = tile_q;
@@ -167,18 +173,18 @@ module vca_drift_tracker
       localparam int SHIFT = NX * iy + ix;
 
       if (iy == 1 || (ix >= 1 && ix <= NX - 2)) begin : g_used
-        logic [3:0][TILE_W-1:0] masked;
-        logic [HW-1:0]         pair_north;
-        logic [HW-1:0]         pair_south;
-        logic [TW-1:0]         total_q;
+        logic [3:0][TILE_W-1:0] tile_sum;
+        logic [HW-1:0]          pair_north;
+        logic [HW-1:0]          pair_south;
+        logic [TW-1:0]          total_q;
 
-        for (genvar s = 0; s < 4; s++) begin : g_mask
-          assign masked[s] = stripe_en[s] ? set_sum[s][SUM_W * SHIFT +: TILE_W] : '0;
+        for (genvar s = 0; s < 4; s++) begin : g_stripe
+          assign tile_sum[s] = set_sum[s][SUM_W * SHIFT +: TILE_W];
         end
 
         always_ff @(posedge pair_clk) begin
-          pair_north <= HW'(masked[0]) + HW'(masked[1]);
-          pair_south <= HW'(masked[2]) + HW'(masked[3]);
+          pair_north <= HW'(tile_sum[0]) + HW'(tile_sum[1]);
+          pair_south <= HW'(tile_sum[2]) + HW'(tile_sum[3]);
         end
 
         always_ff @(posedge total_clk) begin

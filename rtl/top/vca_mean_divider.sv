@@ -31,18 +31,23 @@ module vca_mean_divider #(
   logic [TAG_W-1:0] staged_tag;
   logic             load;
 
-  assign in_ready = !staged || load;
+  // The input stage takes a record only when empty, which keeps the divider's
+  // state off the arbiter's grant path; a record every two cycles is still
+  // twice what the divider takes.
+  assign in_ready = !staged;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       staged <= 1'b0;
-    end else if (in_ready) begin
+    end else if (!staged) begin
       staged <= in_valid;
+    end else if (load) begin
+      staged <= 1'b0;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (in_ready && in_valid) begin
+    if (!staged && in_valid) begin
       staged_count <= in_count;
       staged_triple <= 12'(in_count) + 12'({in_count, 1'b0});
       staged_five <= 13'(in_count) + 13'({in_count, 2'b00});
