@@ -317,6 +317,48 @@ After the first beat of a scan, ``pix_ready`` falls for about 30 cycles while
 the correlator loads the mask rows for the center that this beat latched.
 Later lines are loaded one line ahead and cost nothing.
 
+Details settled during implementation
+-------------------------------------
+
+These rules were settled while the units were written and are what the RTL,
+the model and the bench follow.
+
+* A finished parity is free for a new row once a count of its occupied
+  entries is back at zero. On a dense map the sweep gets no free bank cycle,
+  so waiting for a full sweep would stall the new row.
+* Drain records of one row can come out after records of the next row of the
+  same parity, because each bank has a short queue. Per entry the order is
+  kept.
+* A beat transferred in the same cycle as ``cfg_flush`` belongs to the old
+  scan. ``pix_ready`` stays 0 from the next cycle until every accepted beat has
+  reached the accumulator. A first beat without ``pix_line`` after reset or a
+  flush is taken as a line start (and reported as a marker error).
+* A negative map line is judged only in the first 64 lines of a scan, so the
+  16-bit map line counter may wrap in a long scan.
+* A map write always wins the map SRAM port. The fetch and the mask loads wait
+  for it.
+* Tile sums are below 2^20 (64 x 64 x 255), so the tracker uses the low 20 bits
+  of each ``corr_sum`` entry.
+* Step keeping counts transfers at the top's ``pixN`` ports, because
+  ``sts_beat`` arrives a cycle late and the loop through ``cfg_hold`` would
+  then let a stripe lead by three beats. Leads saturate at 3 and are cleared by
+  a reset or a flush.
+* ``cfg_en`` is ``stripe_en`` and ``core_ready``. ``core_ready`` needs the
+  settings copy and ``sts_ready`` from all four stripes.
+* A reset ends two cycles of its own clock after its pin rises, when it has
+  passed the synchronizer. A ring request in those two cycles is dropped.
+* After a ring reset the reset values reach the core 4 to 6 ring cycles later,
+  and the core keeps its old settings until then. A ring reset sets ``OFS`` to
+  0 and reloads the filter from it, and drops a flush or clear that has not
+  been copied. A mailbox write that the core has already taken still lands.
+* The first settings copy after a core reset carries no flush or clear event.
+  A mailbox post made while the core is in reset is written once the core is
+  up, even though ``busy`` reads 1 meanwhile.
+* A mailbox class write takes the next free class SRAM cycle ahead of the next
+  record's read, so a steady stream of one class cannot starve it.
+* ``flush_done`` needs every stripe idle, every ``drn_valid`` low and the
+  arbiter and class unit empty.
+
 Scan, clock gating and Vt
 -------------------------
 
