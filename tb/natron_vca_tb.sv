@@ -630,6 +630,25 @@ module natron_vca_tb;
     wait_register(REG_STATUS, 32'h3, 32'h1, 400, what, value);
   endtask
 
+  // after a core reset the counters restart, the sticky flags are clear and the offset is OFS
+  task automatic check_after_core_reset(input string what);
+    logic [31:0] value;
+    wait_core_ready(what);
+    u_ring.read_reg(REG_CONTACTS, value);
+    if (value != 0) begin
+      fail($sformatf("%s: CONTACTS reads %0d after a core reset", what, value));
+    end
+    u_ring.read_reg(REG_CANDIDATES, value);
+    if (value != 0) begin
+      fail($sformatf("%s: CANDIDATES reads %0d after a core reset", what, value));
+    end
+    u_ring.read_reg(REG_STATUS, value);
+    if (value[11:0] != 12'h001) begin
+      fail($sformatf("%s: STATUS reads %03h after a core reset, expected 001", what, value[11:0]));
+    end
+    check_offset_now(ofs_value, what);
+  endtask
+
   // checks after a scan
   task automatic check_offset_now(input logic [31:0] expected, input string what);
     logic [31:0] value;
@@ -751,6 +770,9 @@ module natron_vca_tb;
       @(posedge clk);
     end
     scan_active = 0;
+    for (int s = 0; s < 4; s++) begin
+      pixel_abort(s);
+    end
   endtask
 
   // flush if the case asks for it, then wait for every record
@@ -866,6 +888,33 @@ module natron_vca_tb;
     run_scan(test_name, test_name == "workload", "pixels_per_cycle");
   endtask
 
+  // a scan that ends in a flush, then a fresh scan of another case without a reset
+  task automatic test_flush();
+    test_plain(5, 0, 90);
+    load_case("workload");
+    apply_registers(1, 1, '0, '0);
+    for (int s = 0; s < 4; s++) begin
+      pixel_gaps(s, 0, 0);
+    end
+    run_scan("workload after a flush", 0, "");
+  endtask
+
+  // flush what a scan left, and take the count of classified contacts from the core
+  task automatic flush_leftovers();
+    logic [31:0] value;
+    u_candidate.begin_scan();
+    write_setting(REG_CMD, 32'h1);
+    wait_register(REG_STATUS, 32'h8, 32'h8, 4000, "flush_done", value);
+    flushed = 1;
+    wait_cycles(1000);
+    while (cand_valid) begin
+      wait_cycles(100);
+    end
+    u_ring.read_reg(REG_CONTACTS, value);
+    contacts_expected = value;
+    note($sformatf("flush drained %0d more records", u_candidate.scan_records));
+  endtask
+
   task automatic test_workload();
     longint start_cycle;
     power_on(0);
@@ -933,6 +982,12 @@ module natron_vca_tb;
     note($sformatf("stripe 3 disabled at beat %0d; the others finished", scan_count[3]));
     finish_scan();
     check_scan(case_flags[1] ? 4'h7 : 4'hF, "dense");
+
+    // stripe 3 back on, a flush, and the same scan again on all four stripes
+    write_setting(REG_CTRL, ctrl_value | 32'h8);
+    pixel_stop(3, -1, 0);
+    flush_leftovers();
+    run_scan("dense after a flush", 0, "");
   endtask
 
   // classes with cand_all as the case sets it, then again with cand_all 1 from the class words
@@ -949,7 +1004,7 @@ module natron_vca_tb;
     // the class SRAM keeps its words through a core reset, so the model's words after the
     // scan are where the replay starts
     core_reset(40, 1);
-    wait_core_ready("classes after core reset");
+    check_after_core_reset("classes after core reset");
     if (int'(info[6]) == 64) begin
       $readmemh({case_dir, "/expect_class.hex"}, class_after);
       for (int c = 0; c < 64; c++) begin
@@ -1055,6 +1110,7 @@ module natron_vca_tb;
       end
     join
     contacts_expected = case_records;
+    check_after_core_reset("restart");
     note("core reset in tile row 1 done; fresh scan offered from the first cycle");
 
     // class words again, since the aborted scan moved the means
@@ -1361,8 +1417,8 @@ module natron_vca_tb;
     case (test_name)
       "classes": watchdog_us = 450.0;
       "resets": watchdog_us = 400.0;
-      "drift", "rowstep", "markers", "restart": watchdog_us = 320.0;
-      "workload", "hazards": watchdog_us = 250.0;
+      "drift", "rowstep", "markers", "restart", "flush": watchdog_us = 320.0;
+      "workload", "hazards", "dense": watchdog_us = 250.0;
       default: watchdog_us = 200.0;
     endcase
     void'($value$plusargs("watchdog_us=%f", watchdog_us));
@@ -1380,7 +1436,7 @@ module natron_vca_tb;
       "drift": test_plain(15, 2, 80);
       "edges": test_plain(0, 0, 100);
       "hazards": test_plain(10, 1, 85);
-      "flush": test_plain(5, 0, 90);
+      "flush": test_flush();
       "rowstep": test_plain(10, 1, 90);
       "classes": test_classes();
       "markers": test_markers();
