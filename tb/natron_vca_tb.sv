@@ -240,6 +240,7 @@ module natron_vca_tb;
   logic [3:0] expected_marker_err = '0;
   logic [3:0] expected_row_skip = '0;
   bit         check_offsets_midway = 1;
+  bit         step_failed = 0;
   int         settings_generation = 0;
 
   // core reset windows, in clk cycles
@@ -263,11 +264,13 @@ module natron_vca_tb;
   // checks on every clk edge
   always @(posedge clk) begin
     int lowest;
-    int highest;
+    logic [3:0] took;
     cycle++;
 
+    took = '0;
     for (int s = 0; s < 4; s++) begin
       if (pix_valid[s] && pix_ready[s]) begin
+        took[s] = 1;
         scan_count[s]++;
         last_accept_cycle = cycle;
         if (cycle > reset_rise_cycle) begin
@@ -276,19 +279,21 @@ module natron_vca_tb;
       end
     end
 
-    // step keeping
+    // step keeping: no enabled stripe takes a beat that puts it more than two ahead of the
+    // slowest, which also covers a stripe enabled again far behind the others
     if (scan_active && step_mask != 0) begin
       lowest = MAX_BEATS;
-      highest = 0;
       for (int s = 0; s < 4; s++) begin
         if (step_mask[s]) begin
           lowest = scan_count[s] < lowest ? scan_count[s] : lowest;
-          highest = scan_count[s] > highest ? scan_count[s] : highest;
         end
       end
-      if (highest - lowest > 2) begin
-        fail($sformatf("step keeping: accepted beats %0d %0d %0d %0d with enabled mask %b",
-                       scan_count[0], scan_count[1], scan_count[2], scan_count[3], step_mask));
+      for (int s = 0; s < 4; s++) begin
+        if (step_mask[s] && took[s] && scan_count[s] - lowest > 2 && !step_failed) begin
+          step_failed = 1;
+          fail($sformatf("step keeping: stripe %0d took a beat with accepted beats %0d %0d %0d %0d, enabled mask %b",
+                         s, scan_count[0], scan_count[1], scan_count[2], scan_count[3], step_mask));
+        end
       end
     end
 
@@ -328,6 +333,7 @@ module natron_vca_tb;
     if (scan_active && !streams_finished(step_mask) && cycle - last_accept_cycle > stall_limit) begin
       fail($sformatf("no pixel beat accepted for %0d cycles (accepted %0d %0d %0d %0d of %0d)", stall_limit,
                      scan_count[0], scan_count[1], scan_count[2], scan_count[3], case_beats));
+      last_accept_cycle = cycle;
     end
   end
 
@@ -757,6 +763,7 @@ module natron_vca_tb;
       scan_count[s] = 0;
     end
     last_accept_cycle = cycle;
+    step_failed = 0;
     scan_active = 1;
     for (int s = 0; s < 4; s++) begin
       if (step_mask[s]) begin
@@ -963,7 +970,7 @@ module natron_vca_tb;
       end
       note($sformatf("stripe 3 stopped at beat %0d; the others held at %0d %0d %0d", scan_count[3],
                      scan_count[0], scan_count[1], scan_count[2]));
-      pixel_stop(3, stop_beat, 0);
+      pixel_stop(3, stop_beat, 1'b0);
     end
 
     // stripe 3 stops in the last line and software disables it
@@ -983,11 +990,64 @@ module natron_vca_tb;
     finish_scan();
     check_scan(case_flags[1] ? 4'h7 : 4'hF, "dense");
 
-    // stripe 3 back on, a flush, and the same scan again on all four stripes
+    // stripe 3 back on, a flush, and the same scan again on all four stripes, in which
+    // stripe 3 is disabled in tile row 0 and enabled again 1,500 beats behind the others
     write_setting(REG_CTRL, ctrl_value | 32'h8);
     pixel_stop(3, -1, 0);
     flush_leftovers();
-    run_scan("dense after a flush", 0, "");
+    fork
+      run_scan("dense after a flush", 0, "");
+      if (case_tile_rows >= 2) begin
+        enable_again();
+      end
+    join
+  endtask
+
+  task automatic enable_again();
+    int stop_beat;
+    int held_counts [0:3];
+    longint limit;
+    wait_cycles(4);
+    stop_beat = 63 * BEATS_PER_LINE + 100;
+    pixel_stop(3, stop_beat, 1);
+    while (scan_count[3] < stop_beat) begin
+      @(posedge clk);
+    end
+    wait_cycles(500);
+    for (int s = 0; s < 4; s++) begin
+      held_counts[s] = scan_count[s];
+    end
+
+    // software disables stripe 3 and the others go on
+    step_mask = 4'h7;
+    write_setting(REG_CTRL, ctrl_value & ~32'h8);
+    limit = cycle + 6000;
+    while (scan_count[0] < held_counts[0] + 1500 && cycle < limit) begin
+      @(posedge clk);
+    end
+    if (scan_count[0] < held_counts[0] + 1500) begin
+      fail("stopped stripe: stripes 0 to 2 did not go on after stripe 3 was disabled");
+    end
+
+    // stripe 3 enabled again far behind: the others must wait until it is within two beats
+    for (int s = 0; s < 3; s++) begin
+      pixel_stop(s, pixel_next(s) + 1, 1);
+    end
+    wait_cycles(20);
+    write_setting(REG_CTRL, ctrl_value | 32'h8);
+    wait_ring_cycles(16);
+    step_mask = 4'hF;
+    for (int s = 0; s < 4; s++) begin
+      held_counts[s] = scan_count[s];
+      pixel_stop(s, -1, 0);
+    end
+    limit = cycle + 20000;
+    while (scan_count[3] + 2 < scan_count[0] && cycle < limit) begin
+      @(posedge clk);
+    end
+    note($sformatf("stripe 3 enabled again at beat %0d; stripes 0 to 2 stood at %0d %0d %0d and reached %0d %0d %0d",
+                   held_counts[3], held_counts[0], held_counts[1], held_counts[2],
+                   scan_count[0], scan_count[1], scan_count[2]));
   endtask
 
   // classes with cand_all as the case sets it, then again with cand_all 1 from the class words
