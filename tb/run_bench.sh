@@ -13,7 +13,7 @@ files=(
   tb/vca_tb_pkg.sv tb/vca_tb_ring.sv tb/vca_tb_pixel.sv tb/vca_tb_candidate.sv tb/natron_vca_tb.sv
 )
 
-# the same plusargs sets as the bench entry of the sign-off design file
+# one run per plusargs set
 runs=(
   "+test=workload"
   "+test=dense"
