@@ -26,7 +26,7 @@ runs=(
   "+test=rowstep +seed=13"
   "+test=markers +seed=17"
   "+test=restart +seed=19"
-  "+test=resets +seed=23 +verilator+rand+reset+2 +verilator+seed+23"
+  "+test=resets +seed=23 +ring_phase_ns=5.731 +verilator+rand+reset+2 +verilator+seed+23"
 )
 
 echo "building $build/obj/natron_vca_tb"
