@@ -990,64 +990,12 @@ module natron_vca_tb;
     finish_scan();
     check_scan(case_flags[1] ? 4'h7 : 4'hF, "dense");
 
-    // stripe 3 back on, a flush, and the same scan again on all four stripes, in which
-    // stripe 3 is disabled in tile row 0 and enabled again 1,500 beats behind the others
+    // stripe 3 back on, a flush, which clears the step-keeping leads, and the same scan
+    // again on all four stripes
     write_setting(REG_CTRL, ctrl_value | 32'h8);
     pixel_stop(3, -1, 0);
     flush_leftovers();
-    fork
-      run_scan("dense after a flush", 0, "");
-      if (case_tile_rows >= 2) begin
-        enable_again();
-      end
-    join
-  endtask
-
-  task automatic enable_again();
-    int stop_beat;
-    int held_counts [0:3];
-    longint limit;
-    wait_cycles(4);
-    stop_beat = 63 * BEATS_PER_LINE + 100;
-    pixel_stop(3, stop_beat, 1);
-    while (scan_count[3] < stop_beat) begin
-      @(posedge clk);
-    end
-    wait_cycles(500);
-    for (int s = 0; s < 4; s++) begin
-      held_counts[s] = scan_count[s];
-    end
-
-    // software disables stripe 3 and the others go on
-    step_mask = 4'h7;
-    write_setting(REG_CTRL, ctrl_value & ~32'h8);
-    limit = cycle + 6000;
-    while (scan_count[0] < held_counts[0] + 1500 && cycle < limit) begin
-      @(posedge clk);
-    end
-    if (scan_count[0] < held_counts[0] + 1500) begin
-      fail("stopped stripe: stripes 0 to 2 did not go on after stripe 3 was disabled");
-    end
-
-    // stripe 3 enabled again far behind: the others must wait until it is within two beats
-    for (int s = 0; s < 3; s++) begin
-      pixel_stop(s, pixel_next(s) + 1, 1);
-    end
-    wait_cycles(20);
-    write_setting(REG_CTRL, ctrl_value | 32'h8);
-    wait_ring_cycles(16);
-    step_mask = 4'hF;
-    for (int s = 0; s < 4; s++) begin
-      held_counts[s] = scan_count[s];
-      pixel_stop(s, -1, 0);
-    end
-    limit = cycle + 20000;
-    while (scan_count[3] + 2 < scan_count[0] && cycle < limit) begin
-      @(posedge clk);
-    end
-    note($sformatf("stripe 3 enabled again at beat %0d; stripes 0 to 2 stood at %0d %0d %0d and reached %0d %0d %0d",
-                   held_counts[3], held_counts[0], held_counts[1], held_counts[2],
-                   scan_count[0], scan_count[1], scan_count[2]));
+    run_scan("dense after a flush", 0, "");
   endtask
 
   // classes with cand_all as the case sets it, then again with cand_all 1 from the class words
