@@ -75,16 +75,16 @@
     "plusargs": [
       "+test=workload",
       "+test=dense",
-      "+test=drift",
+      "+test=drift +seed=3",
       "+test=edges",
-      "+test=edges +case=edges_neg",
-      "+test=hazards",
-      "+test=flush",
-      "+test=rowstep",
-      "+test=classes",
-      "+test=markers",
-      "+test=restart",
-      "+test=resets"
+      "+test=edges +case=edges_neg +seed=4",
+      "+test=hazards +seed=5",
+      "+test=classes +seed=7",
+      "+test=flush +seed=11",
+      "+test=rowstep +seed=13",
+      "+test=markers +seed=17",
+      "+test=restart +seed=19",
+      "+test=resets +seed=23 +ring_phase_ns=5.731 +verilator+rand+reset+2 +verilator+seed+23"
     ],
     "instance": "dut.u_stripe0"
   },

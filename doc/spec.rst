@@ -343,6 +343,11 @@ the model and the bench follow.
   ``sts_beat`` arrives a cycle late and the loop through ``cfg_hold`` would
   then let a stripe lead by three beats. Leads saturate at 3 and are cleared by
   a reset or a flush.
+* A stripe may be enabled only between scans. Disabling one in mid-scan lets
+  the others go on, but enabling it again before a flush leaves it behind
+  by more than the step keeper can make up, and it is then held.
+* A core reset keeps the words of the map and class SRAMs. Software writes
+  them after power-up.
 * ``cfg_en`` is ``stripe_en`` and ``core_ready``. ``core_ready`` needs the
   settings copy and ``sts_ready`` from all four stripes.
 * A reset ends two cycles of its own clock after its pin rises, when it has

@@ -13,21 +13,12 @@ files=(
   tb/vca_tb_pkg.sv tb/vca_tb_ring.sv tb/vca_tb_pixel.sv tb/vca_tb_candidate.sv tb/natron_vca_tb.sv
 )
 
-# one run per plusargs set
-runs=(
-  "+test=workload"
-  "+test=dense"
-  "+test=drift +seed=3"
-  "+test=edges"
-  "+test=edges +case=edges_neg +seed=4"
-  "+test=hazards +seed=5"
-  "+test=classes +seed=7"
-  "+test=flush +seed=11"
-  "+test=rowstep +seed=13"
-  "+test=markers +seed=17"
-  "+test=restart +seed=19"
-  "+test=resets +seed=23 +ring_phase_ns=5.731 +verilator+rand+reset+2 +verilator+seed+23"
-)
+# one run per plusargs set of the sign-off design file
+mapfile -t runs < <(python3 -c 'import json; print("\n".join(json.load(open("designs/natron_vca.json"))["bench"]["plusargs"]))')
+if [ ${#runs[@]} -lt 2 ]; then
+  echo "no bench runs found in designs/natron_vca.json"
+  exit 1
+fi
 
 echo "building $build/obj/natron_vca_tb"
 if ! verilator --binary --timing -j 4 -Wno-fatal --top-module natron_vca_tb \
