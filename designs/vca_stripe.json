@@ -93,7 +93,8 @@
   "macros": [
     "fakeram7_256x32",
     "fakeram_256x64",
-    "fakeregfile_128x64"
+    "fakeregfile_128x64",
+    "fakeram7_64x28"
   ],
   "platform": "asap7",
   "flow": {
