@@ -263,6 +263,22 @@ def build_cases():
     cases.append(Case("rowstep", scene, 192, (0, -16), step,
                       ctrl_word(track_en=True, drift_k=0, class_k=3), words, seed=19,
                       checks=["rowstep"]))
+
+    # Stripe 2 stays off and its pixels are never sent, so the tracker pairs the other
+    # three. The scan starts about one pixel off the true offset, and its four tile rows
+    # let both row parities wait on undrained records under backpressure.
+    scene, words = usual_scene(array_map())
+    cases.append(Case("tracking", scene, 256, (0, 0), steady(15 / 16, -13 / 16),
+                      ctrl_word(stripe_en=0xB, track_en=True, drift_k=1, class_k=3), words, seed=20,
+                      checks=["tracking"]))
+
+    # Stripe 3 alone tracks a drifting offset, so that the tracker's pairing takes stripe 3
+    # as its reference in every tile row.
+    scene, words = usual_scene(array_map())
+    drift = piecewise([(0, 0.3, 0.2), (191, 1.6, -0.9)])
+    cases.append(Case("lone_stripe", scene, 192, (5, 3), drift,
+                      ctrl_word(stripe_en=0x8, track_en=True, drift_k=1, class_k=3), words, seed=21,
+                      checks=["lone_stripe"]))
     return cases
 
 
@@ -310,6 +326,15 @@ def write_case(case):
     if "rowstep" in case.checks:
         rows = [(y + (o[1] >> 4)) >> 6 for y, o in enumerate(result.line_offsets)]
         expect(any(b < a for a, b in zip(rows, rows[1:])), f"{case.name}: no backward step across a cell row")
+
+    if "tracking" in case.checks:
+        expect(result.tile_rows >= 4, f"{case.name}: {result.tile_rows} tile rows")
+        expect(abs(result.offsets[0][0] - case.ofs[0]) >= 8 or abs(result.offsets[0][1] - case.ofs[1]) >= 8,
+               f"{case.name}: first offset {result.offsets[0]} moves less than half a pixel")
+
+    if "lone_stripe" in case.checks:
+        tracked = [case.ofs] + result.offsets
+        expect(all(a != b for a, b in zip(tracked, tracked[1:])), f"{case.name}: offsets {tracked} stand still")
 
     beats = len(streams[0])
     flags = 1 | (2 if case.flush else 0)

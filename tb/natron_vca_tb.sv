@@ -996,12 +996,20 @@ module natron_vca_tb;
     pixel_stop(3, -1, 0);
     flush_leftovers();
     run_scan("dense after a flush", 0, "");
+
+    // stripe 3 alone with tracking on
+    core_reset(40, 1);
+    wait_core_ready("dense before the lone stripe");
+    load_case("lone_stripe");
+    apply_registers(1, 1, '0, '0);
+    run_scan("stripe 3 alone", 0, "");
   endtask
 
   // classes with cand_all as the case sets it, then again with cand_all 1 from the class words
   // the model leaves, then the workload under a long cand_ready low
   task automatic test_classes();
     longint first_record;
+    int lead;
     logic [27:0] class_after [0:63];
     power_on(0);
     load_case(case_name);
@@ -1055,6 +1063,48 @@ module natron_vca_tb;
     wait_streams();
     finish_scan();
     check_scan(4'hF, "workload under backpressure");
+
+    // Tracking with stripe 2 off over four tile rows. cand_ready is held low from the first
+    // record until tile row 2 waits, and again from the first beat taken after that, so that
+    // tile row 3 also waits on the drain of the row two before.
+    core_reset(40, 1);
+    wait_core_ready("classes before the tracking scan");
+    load_case("tracking");
+    apply_registers(1, 1, '0, '0);
+    u_candidate.ready_percent = 100;
+    start_scan();
+    lead = first_enabled(step_mask);
+    fork
+      check_offsets_during_scan(lead);
+    join_none
+    while (u_candidate.scan_records == 0 && scan_active) begin
+      @(posedge clk);
+    end
+    hold_candidates("tracking, from the first record");
+    wait_count(lead, scan_count[lead] + 1);
+    hold_candidates("tracking, from the next beat");
+    u_candidate.ready_percent = 70;
+    wait_streams();
+    finish_scan();
+    check_scan(4'hF, "tracking under backpressure");
+  endtask
+
+  // cand_ready low until the pixel ports have been held for 300 cycles
+  task automatic hold_candidates(input string what);
+    longint start;
+    start = cycle;
+    u_candidate.hold_low = 1;
+    backpressure_longest = 0;
+    while (backpressure_longest < 300 && cycle - start < 60000) begin
+      @(posedge clk);
+    end
+    note($sformatf("%s: cand_ready held low for %0d cycles; pixel ports held for %0d cycles at beats %0d %0d %0d %0d",
+                   what, cycle - start, backpressure_longest, scan_count[0], scan_count[1], scan_count[2],
+                   scan_count[3]));
+    if (backpressure_longest < 300) begin
+      fail($sformatf("%s: the candidate buffer never filled far enough to hold pix_ready low", what));
+    end
+    u_candidate.hold_low = 0;
   endtask
 
   // markers out of place on three stripes; results must not change
@@ -1423,10 +1473,10 @@ module natron_vca_tb;
 
     // about twice each run's length
     case (test_name)
-      "classes": watchdog_us = 450.0;
-      "resets": watchdog_us = 400.0;
+      "classes": watchdog_us = 650.0;
+      "resets", "dense": watchdog_us = 400.0;
       "drift", "rowstep", "markers", "restart", "flush": watchdog_us = 320.0;
-      "workload", "hazards", "dense": watchdog_us = 250.0;
+      "workload", "hazards": watchdog_us = 250.0;
       default: watchdog_us = 200.0;
     endcase
     void'($value$plusargs("watchdog_us=%f", watchdog_us));
