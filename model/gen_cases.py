@@ -23,6 +23,14 @@ def array_map():
     return ids
 
 
+def band_map():
+    """Sixteen contacts of 2 x 2 pixels at pitch 4, all in map lines 0 and 1."""
+    ids = np.full((64, 64), 255, dtype=np.int64)
+    for i in range(16):
+        ids[0:2, 4 * i:4 * i + 2] = i
+    return ids
+
+
 def dense_map():
     y, x = np.mgrid[0:64, 0:64]
     return 4 * (y % 8) + (x % 4)
@@ -264,12 +272,12 @@ def build_cases():
                       ctrl_word(track_en=True, drift_k=0, class_k=3), words, seed=19,
                       checks=["rowstep"]))
 
-    # Stripe 2 stays off and its pixels are never sent, so the tracker pairs the other
+    # Stripe 1 stays off and its pixels are never sent, so the tracker pairs the other
     # three. The scan starts about one pixel off the true offset, and its four tile rows
     # let both row parities wait on undrained records under backpressure.
     scene, words = usual_scene(array_map())
     cases.append(Case("tracking", scene, 256, (0, 0), steady(15 / 16, -13 / 16),
-                      ctrl_word(stripe_en=0xB, track_en=True, drift_k=1, class_k=3), words, seed=20,
+                      ctrl_word(stripe_en=0xD, track_en=True, drift_k=1, class_k=3), words, seed=20,
                       checks=["tracking"]))
 
     # Stripe 3 alone tracks a drifting offset, so that the tracker's pairing takes stripe 3
@@ -278,7 +286,25 @@ def build_cases():
     drift = piecewise([(0, 0.3, 0.2), (191, 1.6, -0.9)])
     cases.append(Case("lone_stripe", scene, 192, (5, 3), drift,
                       ctrl_word(stripe_en=0x8, track_en=True, drift_k=1, class_k=3), words, seed=21,
-                      checks=["lone_stripe"]))
+                      checks=["moving"]))
+
+    # The same on contacts in the first two lines of each cell row only, so that tile row
+    # 0 is measured on the masks of the lines that are loaded as the scan starts.
+    scene, words = usual_scene(band_map())
+    drift = piecewise([(0, 0.3, 0.2), (127, 1.2, -0.6)])
+    cases.append(Case("band", scene, 128, (5, 3), drift,
+                      ctrl_word(stripe_en=0x8, track_en=True, drift_k=1, class_k=3), words, seed=22,
+                      checks=["moving"]))
+
+    # Contacts only a few gray levels above the background give the fit a shallow peak, so
+    # that small errors in one stripe's correlation sums move the measured offset.
+    class_of = four_classes()
+    gray = {1: 68, 2: 70, 3: 66, 4: 72}
+    scene = Scene(array_map(), class_of, gray)
+    drift = piecewise([(0, 0.3, 0.2), (127, 1.2, -0.6)])
+    cases.append(Case("faint", scene, 128, (5, 3), drift,
+                      ctrl_word(track_en=True, drift_k=1, class_k=3), usual_words(class_of, gray), seed=23,
+                      checks=["moving"]))
     return cases
 
 
@@ -332,7 +358,7 @@ def write_case(case):
         expect(abs(result.offsets[0][0] - case.ofs[0]) >= 8 or abs(result.offsets[0][1] - case.ofs[1]) >= 8,
                f"{case.name}: first offset {result.offsets[0]} moves less than half a pixel")
 
-    if "lone_stripe" in case.checks:
+    if "moving" in case.checks:
         tracked = [case.ofs] + result.offsets
         expect(all(a != b for a, b in zip(tracked, tracked[1:])), f"{case.name}: offsets {tracked} stand still")
 

@@ -6,6 +6,7 @@ module natron_vca_tb;
 
   localparam longint NEVER = 64'h7FFF_FFFF_FFFF_FFFF;
   localparam real RING_PERIOD_NS = 8.0;
+  localparam int LATE_STRIPE_BEATS = 5;
 
   // clocks
   real clk_period_ns = 0.943;
@@ -904,6 +905,13 @@ module natron_vca_tb;
       pixel_gaps(s, 0, 0);
     end
     run_scan("workload after a flush", 0, "");
+
+    // tracking on faint contacts
+    core_reset(40, 1);
+    wait_core_ready("flush before the faint scan");
+    load_case("faint");
+    apply_registers(1, 1, '0, '0);
+    run_scan("faint contacts", 0, "");
   endtask
 
   // flush what a scan left, and take the count of classified contacts from the core
@@ -1003,6 +1011,33 @@ module natron_vca_tb;
     load_case("lone_stripe");
     apply_registers(1, 1, '0, '0);
     run_scan("stripe 3 alone", 0, "");
+    late_stripe(0);
+
+    // stripe 3 alone on contacts in map lines 0 and 1 only
+    core_reset(40, 1);
+    wait_core_ready("dense before the band scan");
+    load_case("band");
+    apply_registers(1, 1, '0, '0);
+    run_scan("stripe 3 alone on a band", 0, "");
+  endtask
+
+  // A stripe enabled after a scan in which it stayed off has its leads over the stripes
+  // that ran saturated at -3. They have no beats left, so it takes beats until its lead
+  // reaches the hold limit of 2 and then waits. A flush clears the leads and its started row.
+  task automatic late_stripe(input int s);
+    int first_beats;
+    write_setting(REG_CTRL, ctrl_value | (32'h1 << s));
+    wait_ring_cycles(16);
+    first_beats = scan_count[s];
+    pixel_start(s);
+    wait_cycles(2000);
+    note($sformatf("stripe %0d enabled after the scan took %0d beats", s, scan_count[s] - first_beats));
+    if (scan_count[s] - first_beats != LATE_STRIPE_BEATS) begin
+      fail($sformatf("stripe %0d enabled after the scan took %0d beats, expected %0d from a lead of -3",
+                     s, scan_count[s] - first_beats, LATE_STRIPE_BEATS));
+    end
+    pixel_abort(s);
+    flush_leftovers();
   endtask
 
   // classes with cand_all as the case sets it, then again with cand_all 1 from the class words
@@ -1064,7 +1099,7 @@ module natron_vca_tb;
     finish_scan();
     check_scan(4'hF, "workload under backpressure");
 
-    // Tracking with stripe 2 off over four tile rows. cand_ready is held low from the first
+    // Tracking with stripe 1 off over four tile rows. cand_ready is held low from the first
     // record until tile row 2 waits, and again from the first beat taken after that, so that
     // tile row 3 also waits on the drain of the row two before.
     core_reset(40, 1);
@@ -1087,6 +1122,7 @@ module natron_vca_tb;
     wait_streams();
     finish_scan();
     check_scan(4'hF, "tracking under backpressure");
+    late_stripe(1);
   endtask
 
   // cand_ready low until the pixel ports have been held for 300 cycles
@@ -1474,8 +1510,10 @@ module natron_vca_tb;
     // about twice each run's length
     case (test_name)
       "classes": watchdog_us = 650.0;
-      "resets", "dense": watchdog_us = 400.0;
-      "drift", "rowstep", "markers", "restart", "flush": watchdog_us = 320.0;
+      "dense": watchdog_us = 600.0;
+      "resets": watchdog_us = 400.0;
+      "flush": watchdog_us = 550.0;
+      "drift", "rowstep", "markers", "restart": watchdog_us = 320.0;
       "workload", "hazards": watchdog_us = 250.0;
       default: watchdog_us = 200.0;
     endcase
