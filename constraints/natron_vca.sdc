@@ -43,6 +43,10 @@ set_timing_derate -late -cell_delay 1.10 $sram_cells
 
 # Drivers and loads at the boundary
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs -no_clocks]
+# write_timing_model would count a clock driver into every arc of the views
+if {![info exists ::sdc_for_views]} {
+  set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [get_ports {clk ring_clk}]
+}
 set_load 4 [all_outputs]
 
 # Budgets count from the mean clock arrival at each domain's registers
@@ -88,11 +92,10 @@ set_input_delay {*}$ring_clock -min 0 [get_ports {scan_in[19]}]
 set_output_delay {*}$ring_clock -max $ring_scan_budget [get_ports {scan_out[19]}]
 set_output_delay {*}$ring_clock -min 0 [get_ports {scan_out[19]}]
 
-# scan_en reaches flops of both domains
+# scan_en is timed on clk. Its few ring_clk loads are then a crossing, which
+# the bound below covers.
 set_input_delay {*}$core_clock -max $core_scan_budget [get_ports scan_en]
 set_input_delay {*}$core_clock -min 0 [get_ports scan_en]
-set_input_delay {*}$ring_clock -max $ring_scan_budget [get_ports scan_en] -add_delay
-set_input_delay {*}$ring_clock -min 0 [get_ports scan_en] -add_delay
 
 # Asynchronous resets. Each feeds only the two-stage synchronizer of its own
 # domain, so it is bounded to one core period and has no hold check.

@@ -41,6 +41,10 @@ set_timing_derate -late -cell_delay 1.10 $sram_cells
 
 # Drivers and loads at the boundary
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs -no_clocks]
+# write_timing_model would count a clock driver into every arc of the views
+if {![info exists ::sdc_for_views]} {
+  set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [get_ports clk]
+}
 set_load 4 [all_outputs]
 
 # Budgets count from the mean clock arrival at the registers

@@ -8,7 +8,7 @@ TOP = $(BUILD)/natron_vca
 STRIPE_VIEWS = $(STRIPE)/vca_stripe.lef $(STRIPE)/vca_stripe_slow.lib \
   $(STRIPE)/vca_stripe_typical.lib $(STRIPE)/vca_stripe_fast.lib
 
-.PHONY: all synth stripe top ci-place check-floorplan clean
+.PHONY: all synth stripe top ci-place check-floorplan reports pictures clean
 all: stripe top
 synth: $(STRIPE)/1_synth.v $(TOP)/1_synth.v
 stripe: $(STRIPE)/3_place.odb $(STRIPE_VIEWS)
@@ -54,6 +54,20 @@ $(BUILD)/%/2_2_pdn.odb: $(BUILD)/%/2_1_floorplan.odb scripts/pdn.tcl $(SETUP)
 
 $(BUILD)/%/3_place.odb: $(BUILD)/%/2_2_pdn.odb scripts/place.tcl $(SETUP) $(ROOT)/constraints/%.sdc
 	$(call run_stage,$*,place)
+
+# Timing in each sign-off mode, and layout pictures
+reports: $(foreach level,$(STRIPE) $(TOP),$(foreach mode,func shift,$(level)/3_place_$(mode).rpt))
+
+$(BUILD)/%/3_place_func.rpt: $(BUILD)/%/3_place.odb scripts/report_modes.tcl
+	$(call run_stage,$*,report_modes,SIGNOFF_MODE=func)
+
+$(BUILD)/%/3_place_shift.rpt: $(BUILD)/%/3_place.odb scripts/report_modes.tcl
+	$(call run_stage,$*,report_modes,SIGNOFF_MODE=shift)
+
+pictures: $(ROOT)/runs/vca_stripe_place.png $(ROOT)/runs/natron_vca_place.png
+
+$(ROOT)/runs/%_place.png: $(BUILD)/%/3_place.odb scripts/picture.py
+	cd $(ROOT) && PLATFORM_DIR=$(PLATFORM_DIR) $(PYTHON_EXE) flow/scripts/picture.py $* $(BUILD)/$*/3_place.def $@
 
 # Views of the placed partition, one session per corner
 $(STRIPE)/vca_stripe_%.lib: $(STRIPE)/3_place.odb scripts/abstract.tcl $(SETUP)

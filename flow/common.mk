@@ -5,6 +5,7 @@ BUILD := $(ROOT)/build
 FLOW_HOME ?= /opt/orfs/flow
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 NUM_CORES ?= 8
+PYTHON_EXE ?= python3
 
 # Synthesis
 export PLATFORM = asap7

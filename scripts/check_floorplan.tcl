@@ -1,6 +1,7 @@
 # Holds a placed level and the flow's settings to the floorplan and scan
 # targets. Run in openroad from the project's root, with LEVEL naming the
-# level (default vca_stripe). Any miss, and anything that can't be read, fails.
+# level (default vca_stripe) and PLACED_DB another database than the flow's.
+# Any miss, and anything that can't be read, fails.
 
 set level vca_stripe
 if {[info exists ::env(LEVEL)]} {
@@ -382,7 +383,8 @@ proc check_top {} {
   set placement_blocked 0
   foreach blockage [$::block getBlockages] {
     set box [$blockage getBBox]
-    if {![$blockage isSoft] && [$blockage getMaxDensity] >= 100 && [covers $box $keepout]} {
+    set density [$blockage getMaxDensity]
+    if {![$blockage isSoft] && ($density == 0 || $density >= 100) && [covers $box $keepout]} {
       set placement_blocked 1
     }
   }
@@ -495,6 +497,9 @@ proc check_top {} {
 }
 
 set file build/$level/3_place.odb
+if {[info exists ::env(PLACED_DB)]} {
+  set file $::env(PLACED_DB)
+}
 puts "== $level: $file"
 if {![file exists $file]} {
   error "$file does not exist"

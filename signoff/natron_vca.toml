@@ -45,6 +45,41 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the flow swaps every flop for an SDFH and stitches the top's four chains after global placement"
 
+# Ports in shift mode keep their functional budgets; scan has 30% of the
+# period of its clock
+[[timing.port]]
+name = ["pix*"]
+modes = ["shift"]
+input_ns = [0.0, 0.38]
+output_ns = [0.0, 0.38]
+
+[[timing.port]]
+name = ["cand*"]
+modes = ["shift"]
+input_ns = [0.0, 0.51]
+output_ns = [0.0, 0.51]
+
+[[timing.port]]
+name = ["ring*"]
+modes = ["shift"]
+input_ns = [0.0, 3.6]
+output_ns = [0.0, 3.6]
+
+[[timing.port]]
+name = ["scan_*"]
+input_pct = [0.0, 30.0]
+output_pct = [0.0, 30.0]
+
+# Reset inputs carry a zero delay as the start of their bound
+[[timing.port]]
+name = ["rst_n", "ring_rst_n"]
+input_ns = [0.0, 0.0]
+
+[[timing.port]]
+name = ["*"]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 4
+
 # Clock domain crossings
 [[crossing]]
 scheme = "reset"

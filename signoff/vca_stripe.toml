@@ -47,7 +47,6 @@ reason = "the flow swaps every flop for an SDFH and stitches four chains after g
 # (about 30 ps at SS) gives 410 ps, both ways.
 [[timing.port]]
 name = ["pix_*"]
-modes = ["func"]
 input_ns = [0.0, 0.41]
 output_ns = [0.0, 0.41]
 
@@ -58,6 +57,18 @@ output_ns = [0.0, 0.41]
 # margin, and the partition 493 ps from its east edge to the register.
 [[timing.port]]
 name = ["rst_n", "ofs_*", "cfg_*", "drn_*", "corr_*", "sts_*"]
-modes = ["func"]
 input_ns = [0.0, 0.45]
 output_ns = [0.0, 0.45]
+
+# Scan ports, from the top's south edge through its channels: 30% of the
+# period, which is 3 ns in shift
+[[timing.port]]
+name = ["scan_*"]
+input_pct = [0.0, 30.0]
+output_pct = [0.0, 30.0]
+
+# Every port is driven by a top buffer and loads one
+[[timing.port]]
+name = ["*"]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 4

@@ -2,6 +2,7 @@
 source [file join [file dirname [info script]] setup.tcl]
 
 read_db $build/3_place.odb
+set sdc_for_views 1
 read_sdc constraints/$level.sdc
 prepare_design
 estimate_parasitics -placement

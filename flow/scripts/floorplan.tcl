@@ -167,10 +167,26 @@ if {$level eq "vca_stripe"} {
   place_macro -macro_name [$class_ram getName] \
     -location [list [snap [expr {$core_ux - $class_width}] $site_width] $class_y] -orientation R0
 
-  # PLL keep-out in the northeast corner: no cell and no wire on M1 to M7
+  # PLL keep-out in the northeast corner: no cell and no wire on M1 to M7.
+  # Rows that run into it are shortened, or taps and end caps would land there.
   set keepout_size 35.0
   set keepout [list [expr {$die_width - $keepout_size}] [expr {$die_height - $keepout_size}] $die_width $die_height]
   create_blockage -region $keepout
+  set keepout_x [expr {round(([lindex $keepout 0] - 2.0) * $dbu)}]
+  set keepout_y [expr {round([lindex $keepout 1] * $dbu)}]
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box yMax] <= $keepout_y || [$box xMax] <= $keepout_x} {
+      continue
+    }
+    set site [$row getSite]
+    lassign [$row getOrigin] x y
+    set sites [expr {($keepout_x - $x) / [$site getWidth]}]
+    set name [$row getName]
+    set orient [$row getOrient]
+    odb::dbRow_destroy $row
+    odb::dbRow_create $block $name $site $x $y $orient HORIZONTAL $sites [$site getWidth]
+  }
   foreach layer_name {M1 M2 M3 M4 M5 M6 M7} {
     set layer [$tech findLayer $layer_name]
     lassign $keepout x1 y1 x2 y2

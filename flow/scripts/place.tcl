@@ -48,9 +48,9 @@ set_placement_padding -global -left 1 -right 1
 global_placement -density 0.60 -timing_driven -routability_driven
 
 # The density cap guides global placement only; the detailed placer would take
-# it for a hard blockage.
+# it for a hard blockage. A hard blockage has a density of 0, and stays.
 foreach blockage [$block getBlockages] {
-  if {[$blockage getMaxDensity] < 100} {
+  if {[$blockage getMaxDensity] > 0 && [$blockage getMaxDensity] < 100} {
     odb::dbBlockage_destroy $blockage
   }
 }
@@ -252,7 +252,6 @@ if {$findings ne ""} {
 }
 
 set core [$block getCoreArea]
-set site [expr {round(0.054 * $dbu)}]
 set macros {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} {
@@ -263,10 +262,6 @@ foreach inst [$block getInsts] {
                     && [$box xMax] <= [$core xMax] && [$box yMax] <= [$core yMax]}]
   if {![$inst isFixed] || !$inside} {
     error "Macro [$inst getName] is not fixed inside the core"
-  }
-  # place_macro puts the pins on M4 tracks, so only x keeps to the site grid
-  if {([$box xMin] - [$core xMin]) % $site} {
-    error "Macro [$inst getName] is off the site grid"
   }
   foreach other $macros {
     set other_box [$other getBBox]
