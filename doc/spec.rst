@@ -345,7 +345,9 @@ the model and the bench follow.
   a reset or a flush.
 * A stripe may be enabled only between scans. Disabling one in mid-scan lets
   the others go on, but enabling it again before a flush leaves it behind
-  by more than the step keeper can make up, and it is then held.
+  by more than the step keeper can make up, and it is then held. A stripe
+  enabled after sitting out a scan starts from a lead of -3, so it takes
+  exactly 5 beats before it reaches the hold limit of 2 and waits.
 * A core reset keeps the words of the map and class SRAMs. Software writes
   them after power-up.
 * ``cfg_en`` is ``stripe_en`` and ``core_ready``. ``core_ready`` needs the
