@@ -1,5 +1,6 @@
 #!/usr/bin/env bash
-# Every CI step in turn; a step that fails or cannot run counts as failed.
+# Every CI step; a step that fails or cannot run counts as failed. The flow
+# (8 threads) runs beside the function checks (6 threads).
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
@@ -8,49 +9,59 @@ passed=0
 failed=0
 failed_steps=()
 
-step() {
-  local name=$1
-  shift
-  local log=build/ci/$name.log
-  local start=$SECONDS
-  echo "== $name: $*"
-  if "$@" >"$log" 2>&1; then
+record() {
+  local name=$1 status=$2 seconds=$3
+  if [ "$status" -eq 0 ]; then
     passed=$((passed + 1))
-    echo "   pass ($((SECONDS - start)) s)"
+    echo "pass  $name ($seconds s)"
   else
     failed=$((failed + 1))
     failed_steps+=("$name")
-    echo "   FAIL ($((SECONDS - start)) s), last lines of $log:"
-    tail -n 40 "$log" | sed 's/^/   | /'
+    echo "FAIL  $name ($seconds s), last lines of build/ci/$name.log:"
+    tail -n 30 "build/ci/$name.log" | sed 's/^/   | /'
   fi
 }
 
-signoff_ok() {
-  # signoff's verdict line must be PASS, OPEN or PARTIAL
-  local log=$1
+step() {
+  local name=$1
   shift
-  "$@" >"$log" 2>&1
-  local status=$?
-  cat "$log"
-  [ $status -eq 0 ] || return 1
-  tail -n 1 "$log" | grep -Eq '^SIGNOFF (PASS|OPEN|PARTIAL)'
+  local start=$SECONDS
+  "$@" > "build/ci/$name.log" 2>&1
+  record "$name" $? $((SECONDS - start))
 }
 
+# signoff's verdict must be PASS, OPEN (every miss pending) or PARTIAL
+signoff_step() {
+  local name=$1
+  shift
+  local start=$SECONDS
+  signoff run "$@" > "build/ci/$name.log" 2>&1
+  local status=$?
+  if [ $status -eq 0 ] && ! tail -n 1 "build/ci/$name.log" | grep -Eq '^SIGNOFF (PASS|OPEN|PARTIAL)'; then
+    status=1
+  fi
+  record "$name" $status $((SECONDS - start))
+}
+
+flow_start=$SECONDS
+scripts/ci_flow.sh > build/ci/flow.log 2>&1 &
+flow_pid=$!
+
 step model python3 -m pytest -q model
-step stripe-function signoff_ok build/ci/stripe-function.verdict \
-  signoff run signoff/vca_stripe.toml --only lock,design,bench,mutants --out build/signoff/ci-vca_stripe
-step top-function signoff_ok build/ci/top-function.verdict \
-  signoff run signoff/natron_vca.toml --only lock,design,bench,mutants --out build/signoff/ci-natron_vca
-step stripe-place make -C flow ci-place
-step floorplan-check make -C flow check-floorplan
-step stripe-early signoff_ok build/ci/stripe-early.verdict \
-  signoff run signoff/vca_stripe.toml --early build/vca_stripe/3_place.odb
-step top-early signoff_ok build/ci/top-early.verdict \
-  signoff run signoff/natron_vca.toml --early build/natron_vca/1_synth.v
+step xcheck tests/xcheck/run.sh
+step drift-loop tests/drift_loop/run.sh
+signoff_step top-function signoff/natron_vca.toml --only lock,design,bench,coverage,mutants -j 6 --out build/signoff/ci-natron_vca
+signoff_step stripe-function signoff/vca_stripe.toml --only lock,design,bench,coverage,mutants -j 6 --out build/signoff/ci-vca_stripe
+
+wait $flow_pid
+record flow $? $((SECONDS - flow_start))
+
+signoff_step stripe-early signoff/vca_stripe.toml --early build/vca_stripe/3_place.odb -j 8
+signoff_step top-early signoff/natron_vca.toml --early build/natron_vca/1_synth.v -j 8
 
 echo
 if [ $failed -gt 0 ]; then
   echo "failed steps: ${failed_steps[*]}"
 fi
-echo "ci: $passed passed, $failed failed"
+echo "$passed passed, $failed failed"
 [ $failed -eq 0 ]
