@@ -8,7 +8,7 @@ TOP = $(BUILD)/natron_vca
 STRIPE_VIEWS = $(STRIPE)/vca_stripe.lef $(STRIPE)/vca_stripe_slow.lib \
   $(STRIPE)/vca_stripe_typical.lib $(STRIPE)/vca_stripe_fast.lib
 
-.PHONY: all synth stripe top ci-place check-floorplan reports pictures clean
+.PHONY: all synth stripe top ci-place check-floorplan reports congestion pictures clean
 all: stripe top
 synth: $(STRIPE)/1_synth.v $(TOP)/1_synth.v
 stripe: $(STRIPE)/3_place.odb $(STRIPE_VIEWS)
@@ -63,6 +63,11 @@ $(BUILD)/%/3_place_func.rpt: $(BUILD)/%/3_place.odb scripts/report_modes.tcl
 
 $(BUILD)/%/3_place_shift.rpt: $(BUILD)/%/3_place.odb scripts/report_modes.tcl
 	$(call run_stage,$*,report_modes,SIGNOFF_MODE=shift)
+
+congestion: $(STRIPE)/3_congestion.log $(TOP)/3_congestion.log
+
+$(BUILD)/%/3_congestion.log: $(BUILD)/%/3_place.odb scripts/congestion.tcl
+	$(call run_stage,$*,congestion)
 
 pictures: $(ROOT)/runs/vca_stripe_place.png $(ROOT)/runs/natron_vca_place.png
 
