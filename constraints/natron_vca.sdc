@@ -97,22 +97,24 @@ set_output_delay {*}$ring_clock -min 0 [get_ports {scan_out[19]}]
 set_input_delay {*}$core_clock -max $core_scan_budget [get_ports scan_en]
 set_input_delay {*}$core_clock -min 0 [get_ports scan_en]
 
-# Asynchronous resets. Each feeds only the two-stage synchronizer of its own
-# domain, so it is bounded to one core period and has no hold check.
+# Asynchronous inputs and crossings are bounded to one functional core period,
+# so that the bits of a handshake arrive together, and have no hold check.
+set crossing_bound 943
+
+# The resets carry a zero delay as the start of their bound
 set_input_delay {*}$core_clock 0 [get_ports rst_n]
 set_input_delay {*}$ring_clock 0 [get_ports ring_rst_n]
-# rst_n: asynchronous, into its synchronizer
-set_max_delay $core_period -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}]
-# rst_n and ring_rst_n: asynchronous, so no hold check
+# Each reset feeds only the two-stage synchronizer of its own domain
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}]
+# Asynchronous, so no hold check
 set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
 
 # Core and ring cross only through two-stage synchronizers under four-phase
-# handshakes, or as data that a handshake holds stable. A crossing is bounded
-# to one core period so that the bits of a handshake arrive together.
-# clk to ring_clk: synchronized handshake, bounded to one core period
-set_max_delay 943 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
-# ring_clk to clk: synchronized handshake, bounded to one core period
-set_max_delay 943 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
+# handshakes, or as data that a handshake holds stable.
+# clk to ring_clk: synchronized or held stable
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
+# ring_clk to clk: synchronized or held stable
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
 # clk to ring_clk: unrelated clocks, no hold check
 set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
 # ring_clk to clk: unrelated clocks, no hold check

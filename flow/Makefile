@@ -8,7 +8,7 @@ TOP = $(BUILD)/natron_vca
 STRIPE_VIEWS = $(STRIPE)/vca_stripe.lef $(STRIPE)/vca_stripe_slow.lib \
   $(STRIPE)/vca_stripe_typical.lib $(STRIPE)/vca_stripe_fast.lib
 
-.PHONY: all synth stripe top ci-place check-floorplan reports congestion pictures clean
+.PHONY: all synth stripe top ci-place check-floorplan check-floorplan-top reports congestion pictures clean
 all: stripe top
 synth: $(STRIPE)/1_synth.v $(TOP)/1_synth.v
 stripe: $(STRIPE)/3_place.odb $(STRIPE_VIEWS)
@@ -19,8 +19,12 @@ top: $(TOP)/3_place.odb
 ci-place: $(STRIPE)/3_place.odb $(TOP)/1_synth.v
 
 check-floorplan: $(STRIPE)/3_place.odb
-	cd $(ROOT) && openroad -no_init -exit scripts/check_floorplan.tcl > $(STRIPE)/check_floorplan.log 2>&1; \
+	cd $(ROOT) && LEVEL=vca_stripe openroad -no_init -exit scripts/check_floorplan.tcl > $(STRIPE)/check_floorplan.log 2>&1; \
 	  status=$$?; cat $(STRIPE)/check_floorplan.log; exit $$status
+
+check-floorplan-top: $(TOP)/3_place.odb
+	cd $(ROOT) && LEVEL=natron_vca openroad -no_init -exit scripts/check_floorplan.tcl > $(TOP)/check_floorplan.log 2>&1; \
+	  status=$$?; cat $(TOP)/check_floorplan.log; exit $$status
 
 # Synthesis
 $(STRIPE)/1_synth.v: vca_stripe/config.mk common.mk $(RTL_COMMON) $(RTL_STRIPE) $(ROOT)/constraints/vca_stripe.sdc
