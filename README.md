@@ -24,19 +24,19 @@ record of each run that decided something.
 
 | target | limit | measured | run, commit | state |
 |---|---|---|---|---|
-| core clock | 1.06 GHz (0.943 ns), SS, 5% OCV, 28 ps | placed setup WNS +4.9 ps (`vca_stripe`), +1.8 ps (`natron_vca`), ideal clocks | placement, 0df86eb | open until routed and signed off |
-| ring clock | 125 MHz | in the top's placed timing above | placement, 0df86eb | open |
-| hold | 8 ps, SS and FF | placed hold WNS -5.6 ps / -8.5 ps, before the clock tree | placement, 0df86eb | open |
-| throughput | 16 pixels per cycle | 16.000 (workload), 16.000 (dense map of DR-9) | bench `test=workload`, `test=dense` | met in RTL simulation |
-| drift loop | at most 20 cycles | 18 | `tests/drift_loop/run.sh` | met in RTL simulation |
+| core clock | 1.06 GHz (0.943 ns), SS, 5% OCV, 28 ps | placed setup WNS +4.9 ps (`vca_stripe`), +2.4 ps (`natron_vca`), ideal clocks; bank-select paths +175.6 ps (DR-10) | `runs/runs.rst`, RTL aec2f53, flow 246f8e9 | open until routed and signed off |
+| ring clock | 125 MHz | in the top's placed timing above | `runs/top_placement.rst`, 246f8e9 | open |
+| hold | 8 ps, SS and FF | placed hold WNS -5.6 ps / -8.2 ps at FF, before the clock tree and hold repair | `runs/runs.rst`, 246f8e9 | open |
+| throughput | 16 pixels per cycle | 16.000 (workload), 16.000 (dense map of DR-9) | bench `test=workload`, `test=dense`, CI trial at 4cc4d4f | met in RTL simulation |
+| drift loop | at most 20 cycles | 18 | `tests/drift_loop/run.sh`, CI trial at 4cc4d4f | met in RTL simulation |
 | accumulator read-modify-write | one cycle | one cycle with whole-word forwarding | bench `test=hazards`; accumulator unit test | met in RTL simulation |
 | partition size | about 26,000 cells | 33,267 synthesized (`N_SHIFT` = 9) | `runs/sizing.rst` | over; see below |
 | top's own logic | about 14,000 cells | 22,308 synthesized | `runs/sizing.rst` | over; see below |
-| partition utilization | 46% | 46% (204.12 x 89.10 um core) | floorplan, 0df86eb | met at placement |
-| outline | about 3:2 | 271.30 x 407.16 um die, 1.50 | floorplan, 0df86eb | met at placement |
+| partition utilization | 46% | 45.9% (core 204.12 x 89.10 um, partition 206.28 x 91.26 um) | `runs/stripe_placement.rst`, 246f8e9 | met at placement |
+| outline | about 3:2 | 271.30 x 407.16 um die, 1.50 | `runs/stripe_placement.rst`, 246f8e9 | met at placement |
 | channels | at most 12 um | 10 um | `scripts/check_floorplan.tcl` | met at placement |
 | PLL keep-out | 35 x 35 um, no instance or routing | blockages on M1 to M7 | `scripts/check_floorplan.tcl` | instances met; routing open |
-| SLVT share | at most 28% of cells | 0.0% / 0.5% | placement, 0df86eb | met at placement |
+| SLVT share | at most 28% of cells | 0.0% / 0.2% | `runs/stripe_placement.rst`, `runs/top_placement.rst`, 246f8e9 | met at placement |
 | static IR drop | 3% per rail (1.0% partition, 2.0% top) | not run | | open |
 | DRC, LVS, antennas | kit deck clean | not run | | open |
 | mutants | 26 of 30, 14 of 20 control | 25 of 30 at each level (control passes) | `signoff --only mutants` | open (`signoff/pending`) |
