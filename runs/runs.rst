@@ -17,7 +17,7 @@ early correlator)                                                               
 stripe, 9,736 flops              placed      -24.2     -13,454  -4.1      not run            0     9,696, 46%
 stripe, RTL aec2f53              placed      +4.9      0        -5.6      0.099 GPL, 0 GRT   0     8,391, 45.9% of
                                                                                                    18,187 core
-top, RTL aec2f53                 placed      +2.4      0        -8.2      0.099 GPL, 0 GRT   0     80,281 with the
+top, RTL aec2f53                 placed      +1.9      0        -7.8      0.098 GPL, 0 GRT   0     80,280 with the
                                                                                                    four partitions
 ===============================  ==========  ========  =======  ========  =================  ====  ===================
 

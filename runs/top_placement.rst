@@ -6,7 +6,7 @@ four partitions as blocks, from views that ``abstract.tcl`` writes of the
 placed partition (a LEF, and Liberty at SS, TT and FF, each in a session of
 its own corner). The die comes out at 271.30 x 407.16 um (3:2), with the
 partitions 8 um in from the west edge and 9.97 um channels between them.
-Four runs went into the present settings.
+Five runs went into the present settings.
 
 Taps in the PLL corner
 ----------------------
@@ -59,6 +59,17 @@ now sets the tree path to zero. The same pin then reads 150 ps, which matches
 the partition's own ideal-clock timing. The clock pin still shows the load of
 every sink (1,887 fF) until the tree is built.
 
+Top straps inside the partitions' margin
+----------------------------------------
+
+The partition's abstract obstructs its core, not the 1.08 um margin around
+it, so with no halo pdngen left one top M6 strap and 38 M5 stubs inside the
+top edge of ``u_stripe1``, 0.6 um in from its outline. Nothing of the
+partition lies there, but the wires belong outside. The partitions' macro grid
+now has a 1.5 um halo. Over the partitions there remain the 38 M7 straps and
+their 2,584 V6 arrays onto the partitions' M6 pins; before, there were 38 more
+arrays, on that M6 strap.
+
 Current placement
 -----------------
 
@@ -68,21 +79,21 @@ RTL as of commit aec2f53:
 figure                                   value
 =======================================  ====================================
 synthesized cells, own logic             22,308 (1,549 ABC buffers, 3,879 flops)
-placed cells, own logic                  29,717, of which 4,912 taps and end caps
-SLVT cells                               53 (0.2%)
-WNS / TNS, flow mode                     +2.4 ps / 0
-WNS, func mode                           +2.4 ps (u_step_keeper/hold[1])
-hold at FF, ideal clocks                 -8.2 ps (before hold repair)
+placed cells, own logic                  29,713, of which 4,912 taps and end caps
+SLVT cells                               45 (0.2%)
+WNS / TNS, flow mode                     +1.9 ps / 0
+WNS, func mode                           +1.9 ps (u_step_keeper/hold[1])
+hold at FF, ideal clocks                 -7.8 ps (before hold repair)
 scan chains                              1,010, 1,011 and 1,011 on clk, 847 on ring_clk
 global routing trial                     0 overflow, 7.2% of M2 to M7 used
-latest input at a partition pin          385 ps (cfg_map_data of u_stripe3)
+latest input at a partition pin          339 ps (ofs_y of u_stripe3)
 =======================================  ====================================
 
 The worst path of the top starts at ``pix3_valid`` on the west edge, level
 with ``u_stripe3`` in the south, and ends at ``u_step_keeper/hold[1]`` in the
 channel between ``u_stripe1`` and ``u_stripe2``. After its 380 ps budget it
 crosses about 200 um of wire (an input buffer and four repeaters, 270 ps)
-and then six gates (``pix_accept`` and the step keeper's compare), 2.4 ps of
+and then six gates (``pix_accept`` and the step keeper's compare), 1.9 ps of
 slack. This goes to
 the RTL owner: the step keeper reads the raw ``pixN_valid`` pins, where the
 partitions' registered ``sts_beat`` pulse, one cycle later, would take the pins

@@ -53,9 +53,10 @@ output_ns = [0.0, 0.41]
 # East ports: the top side is its register's clock-to-output (about 75 ps at
 # SS) and up to 240 um of buffered wire, from the drift tracker at the middle
 # of the column to u_stripe0 or u_stripe3. We give that side 450 ps and the
-# partition 493 ps from its east edge to the register. At the placed top the
-# latest input reaches a partition pin at 385 ps (cfg_map_data of u_stripe3),
-# and the partition's outputs leave about 155 ps after the clock.
+# partition 493 ps from its east edge to the register. In the top's
+# placements so far the latest input reached a partition pin at 339 to 385 ps
+# (ofs_y or cfg_map_data of u_stripe3), and the partition's outputs leave
+# about 155 ps after the clock.
 [[timing.port]]
 name = ["rst_n", "ofs_*", "cfg_*", "drn_*", "corr_*", "sts_*"]
 input_ns = [0.0, 0.45]

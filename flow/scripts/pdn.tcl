@@ -32,8 +32,10 @@ if {$level eq "natron_vca"} {
   add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.224 -pitch 10.8 -offset 2.0
   add_pdn_connect -grid core -layers {M6 M7} -cut_pitch $v6_cut_pitch
 
-  # Partitions join the top where its M7 straps cross their M6 pins
-  define_pdn_grid -name partitions -voltage_domains CORE -macro -cells vca_stripe -halo {0 0 0 0}
+  # Partitions join the top where its M7 straps cross their M6 pins. The halo
+  # keeps the top's own M5 and M6 out of the partitions' 1.08 um margin, which
+  # their abstract leaves free of obstruction.
+  define_pdn_grid -name partitions -voltage_domains CORE -macro -cells vca_stripe -halo {1.5 1.5 1.5 1.5}
   add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch $v6_cut_pitch
 }
 

@@ -22,7 +22,6 @@ foreach inst [$block getInsts] {
   foreach pin {CLK D QN} {
     lappend nets $pin [[$inst findITerm $pin] getNet]
   }
-  set location [$inst getLocation]
   odb::dbInst_destroy $inst
   set scan_flop [odb::dbInst_create $block [$db findMaster SDFHx${drive}_ASAP7_75t_$vt] $name]
   foreach {pin net} $nets {
@@ -54,7 +53,6 @@ foreach blockage [$block getBlockages] {
     odb::dbBlockage_destroy $blockage
   }
 }
-
 
 # Scan chains, stitched by location. Chains keep to one clock domain: the
 # partition has four on clk, the top three on clk and one on ring_clk.
