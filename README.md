@@ -24,9 +24,9 @@ record of each run that decided something.
 
 | target | limit | measured | run, commit | state |
 |---|---|---|---|---|
-| core clock | 1.06 GHz (0.943 ns), SS, 5% OCV, 28 ps | placed setup WNS +4.9 ps (`vca_stripe`), +2.4 ps (`natron_vca`), ideal clocks; bank-select paths +175.6 ps (DR-10) | `runs/runs.rst`, RTL aec2f53, flow 246f8e9 | open until routed and signed off |
+| core clock | 1.06 GHz (0.943 ns), SS, 5% OCV, 28 ps | placed setup WNS +4.9 ps (`vca_stripe`), +1.9 ps (`natron_vca`), ideal clocks; bank-select paths +175.6 ps (DR-10) | `runs/runs.rst`, RTL aec2f53, flow 788ac87 | open until routed and signed off |
 | ring clock | 125 MHz | in the top's placed timing above | `runs/top_placement.rst`, 246f8e9 | open |
-| hold | 8 ps, SS and FF | placed hold WNS -5.6 ps / -8.2 ps at FF, before the clock tree and hold repair | `runs/runs.rst`, 246f8e9 | open |
+| hold | 8 ps, SS and FF | placed hold WNS -5.6 ps / -7.8 ps at FF, before the clock tree and hold repair | `runs/runs.rst`, 788ac87 | open |
 | throughput | 16 pixels per cycle | 16.000 (workload), 16.000 (dense map of DR-9) | bench `test=workload`, `test=dense`, CI trial at 4cc4d4f | met in RTL simulation |
 | drift loop | at most 20 cycles | 18 | `tests/drift_loop/run.sh`, CI trial at 4cc4d4f | met in RTL simulation |
 | accumulator read-modify-write | one cycle | one cycle with whole-word forwarding | bench `test=hazards`; accumulator unit test | met in RTL simulation |
