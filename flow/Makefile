@@ -5,14 +5,15 @@ ORFS_RESULTS = $(BUILD)/orfs/results/asap7
 OPENROAD = openroad -no_init -exit -threads $(NUM_CORES)
 STRIPE = $(BUILD)/vca_stripe
 TOP = $(BUILD)/natron_vca
-STRIPE_VIEWS = $(STRIPE)/vca_stripe.lef $(STRIPE)/vca_stripe_slow.lib \
-  $(STRIPE)/vca_stripe_typical.lib $(STRIPE)/vca_stripe_fast.lib
+VIEW_CORNERS = slow typical fast
+STRIPE_VIEWS = $(STRIPE)/vca_stripe.lef $(foreach corner,$(VIEW_CORNERS),$(STRIPE)/vca_stripe_$(corner).lib)
+HANDOFF = 6_final.gds 6_final.odb 6_final.v 6_final.spef
 
-.PHONY: all synth stripe top ci-place check-floorplan check-floorplan-top reports congestion pictures clean
+.PHONY: all synth stripe top ci-place check-floorplan check-floorplan-top reports congestion pictures clean FORCE
 all: stripe top
 synth: $(STRIPE)/1_synth.v $(TOP)/1_synth.v
-stripe: $(STRIPE)/3_place.odb $(STRIPE_VIEWS)
-top: $(TOP)/3_place.odb
+stripe: $(addprefix $(STRIPE)/,$(HANDOFF)) $(STRIPE_VIEWS)
+top: $(addprefix $(TOP)/,$(HANDOFF))
 
 # CI: the partition through placement, and the top's netlist for its early
 # sign-off run
@@ -26,11 +27,46 @@ check-floorplan-top: $(TOP)/3_place.odb
 	cd $(ROOT) && LEVEL=natron_vca openroad -no_init -exit scripts/check_floorplan.tcl > $(TOP)/check_floorplan.log 2>&1; \
 	  status=$$?; cat $(TOP)/check_floorplan.log; exit $$status
 
-# Synthesis
-$(STRIPE)/1_synth.v: vca_stripe/config.mk common.mk $(RTL_COMMON) $(RTL_STRIPE) $(ROOT)/constraints/vca_stripe.sdc
-$(TOP)/1_synth.v: natron_vca/config.mk natron_vca/canonicalize.tcl common.mk $(RTL_COMMON) $(RTL_STRIPE) $(RTL_TOP) $(ROOT)/constraints/natron_vca.sdc
+# Content stamps. A new checkout dates every file anew while build/ may hold
+# the last session's databases, so a stage depends on the hash of its own
+# inputs, which is rewritten only when their content changes.
+define stamp
+	@mkdir -p $(@D)
+	@cd $(ROOT) && sha256sum $(1) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
 
-$(BUILD)/%/1_synth.v:
+SYNTH_INPUTS = flow/common.mk flow/$(1)/config.mk $(wildcard $(ROOT)/flow/$(1)/*.tcl) constraints/$(1).sdc \
+  $(subst $(ROOT)/,,$(RTL_COMMON) $(RTL_MODELS) $(RTL_STRIPE) $(if $(filter natron_vca,$(1)),$(RTL_TOP)))
+STAGE_INPUTS = flow/scripts/setup.tcl flow/scripts/$(1).tcl $(if $(3),constraints/$(2).sdc)
+
+$(BUILD)/%/stamps/synth.sha: FORCE
+	$(call stamp,$(subst $(ROOT)/,,$(call SYNTH_INPUTS,$*)))
+$(BUILD)/%/stamps/floorplan.sha: FORCE
+	$(call stamp,$(call STAGE_INPUTS,floorplan,$*,sdc))
+$(BUILD)/%/stamps/pdn.sha: FORCE
+	$(call stamp,$(call STAGE_INPUTS,pdn,$*))
+$(BUILD)/%/stamps/place.sha: FORCE
+	$(call stamp,$(call STAGE_INPUTS,place,$*,sdc))
+$(BUILD)/%/stamps/cts.sha: FORCE
+	$(call stamp,$(call STAGE_INPUTS,cts,$*,sdc))
+$(BUILD)/%/stamps/cts_repair.sha: FORCE
+	$(call stamp,$(call STAGE_INPUTS,cts_repair,$*,sdc))
+$(BUILD)/%/stamps/grt.sha: FORCE
+	$(call stamp,$(call STAGE_INPUTS,grt,$*,sdc))
+$(BUILD)/%/stamps/drt.sha: FORCE
+	$(call stamp,$(call STAGE_INPUTS,drt,$*))
+$(BUILD)/%/stamps/final.sha: FORCE
+	$(call stamp,$(call STAGE_INPUTS,final,$*,sdc))
+$(BUILD)/%/stamps/gds.sha: FORCE
+	$(call stamp,flow/scripts/gds.sh)
+$(BUILD)/%/stamps/abstract.sha: FORCE
+	$(call stamp,$(call STAGE_INPUTS,abstract,$*,sdc))
+$(BUILD)/%/stamps/report_modes.sha: FORCE
+	$(call stamp,$(call STAGE_INPUTS,report_modes,$*,sdc))
+
+# Synthesis
+$(BUILD)/%/1_synth.v: $(BUILD)/%/stamps/synth.sha
 	mkdir -p $(@D)
 	rm -rf $(BUILD)/orfs/*/asap7/$*
 	$(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(ROOT)/flow/$*/config.mk WORK_HOME=$(BUILD)/orfs \
@@ -48,24 +84,48 @@ define run_stage
 	! grep -E '^\[WARNING STA-[0-9]+\] .*(not found|no valid objects)' $(@D)/$(notdir $(basename $@)).log
 endef
 
-SETUP = scripts/setup.tcl
-
-$(BUILD)/%/2_1_floorplan.odb: $(BUILD)/%/1_synth.v scripts/floorplan.tcl $(SETUP) $(ROOT)/constraints/%.sdc
+$(BUILD)/%/2_1_floorplan.odb: $(BUILD)/%/1_synth.v $(BUILD)/%/stamps/floorplan.sha
 	$(call run_stage,$*,floorplan)
 
-$(BUILD)/%/2_2_pdn.odb: $(BUILD)/%/2_1_floorplan.odb scripts/pdn.tcl $(SETUP)
+$(BUILD)/%/2_2_pdn.odb: $(BUILD)/%/2_1_floorplan.odb $(BUILD)/%/stamps/pdn.sha
 	$(call run_stage,$*,pdn)
 
-$(BUILD)/%/3_place.odb: $(BUILD)/%/2_2_pdn.odb scripts/place.tcl $(SETUP) $(ROOT)/constraints/%.sdc
+$(BUILD)/%/3_place.odb: $(BUILD)/%/2_2_pdn.odb $(BUILD)/%/stamps/place.sha
 	$(call run_stage,$*,place)
+
+# Clock tree, global and detailed routing, fill and the final files
+$(BUILD)/%/4_1_tree.odb: $(BUILD)/%/3_place.odb $(BUILD)/%/stamps/cts.sha
+	$(call run_stage,$*,cts)
+
+$(BUILD)/%/4_cts.odb: $(BUILD)/%/4_1_tree.odb $(BUILD)/%/stamps/cts_repair.sha
+	$(call run_stage,$*,cts_repair)
+
+$(BUILD)/%/5_1_grt.odb: $(BUILD)/%/4_cts.odb $(BUILD)/%/stamps/grt.sha
+	$(call run_stage,$*,grt)
+
+$(BUILD)/%/5_2_route.odb: $(BUILD)/%/5_1_grt.odb $(BUILD)/%/stamps/drt.sha
+	$(call run_stage,$*,drt)
+
+$(BUILD)/%/6_final.odb: $(BUILD)/%/5_2_route.odb $(BUILD)/%/stamps/final.sha
+	$(call run_stage,$*,final)
+
+$(BUILD)/%/6_final.v $(BUILD)/%/6_final.def $(BUILD)/%/6_final.spef: $(BUILD)/%/6_final.odb
+	@test -f $@
+
+# GDS: the DEF streamed with the cells' layouts, and at the top the partition's
+$(BUILD)/%/6_final.gds: $(BUILD)/%/6_final.odb $(BUILD)/%/stamps/gds.sha
+	cd $(ROOT) && PLATFORM_DIR=$(PLATFORM_DIR) PYTHON_EXE=$(PYTHON_EXE) flow/scripts/gds.sh $* > $(@D)/6_final_gds.log 2>&1 \
+	  || (tail -20 $(@D)/6_final_gds.log; exit 1)
+
+$(TOP)/6_final.gds: $(STRIPE)/6_final.gds
 
 # Timing in each sign-off mode, and layout pictures
 reports: $(foreach level,$(STRIPE) $(TOP),$(foreach mode,func shift,$(level)/3_place_$(mode).rpt))
 
-$(BUILD)/%/3_place_func.rpt: $(BUILD)/%/3_place.odb scripts/report_modes.tcl
+$(BUILD)/%/3_place_func.rpt: $(BUILD)/%/3_place.odb $(BUILD)/%/stamps/report_modes.sha
 	$(call run_stage,$*,report_modes,SIGNOFF_MODE=func)
 
-$(BUILD)/%/3_place_shift.rpt: $(BUILD)/%/3_place.odb scripts/report_modes.tcl
+$(BUILD)/%/3_place_shift.rpt: $(BUILD)/%/3_place.odb $(BUILD)/%/stamps/report_modes.sha
 	$(call run_stage,$*,report_modes,SIGNOFF_MODE=shift)
 
 congestion: $(STRIPE)/3_congestion.log $(TOP)/3_congestion.log
@@ -73,20 +133,25 @@ congestion: $(STRIPE)/3_congestion.log $(TOP)/3_congestion.log
 $(BUILD)/%/3_congestion.log: $(BUILD)/%/3_place.odb scripts/congestion.tcl
 	$(call run_stage,$*,congestion)
 
-pictures: $(ROOT)/runs/vca_stripe_place.png $(ROOT)/runs/natron_vca_place.png
+pictures: $(ROOT)/runs/vca_stripe_place.png $(ROOT)/runs/natron_vca_place.png \
+  $(ROOT)/runs/vca_stripe_route.png $(ROOT)/runs/natron_vca_route.png
 
 $(ROOT)/runs/%_place.png: $(BUILD)/%/3_place.odb scripts/picture.py
 	cd $(ROOT) && PLATFORM_DIR=$(PLATFORM_DIR) $(PYTHON_EXE) flow/scripts/picture.py $* $(BUILD)/$*/3_place.def $@
 
-# Views of the placed partition, one session per corner
-$(STRIPE)/vca_stripe_%.lib: $(STRIPE)/3_place.odb scripts/abstract.tcl $(SETUP)
+$(ROOT)/runs/%_route.png: $(BUILD)/%/6_final.odb scripts/picture.py
+	cd $(ROOT) && PLATFORM_DIR=$(PLATFORM_DIR) $(PYTHON_EXE) flow/scripts/picture.py $* $(BUILD)/$*/6_final.def $@
+
+# Views of the routed partition for the top, one session per corner
+$(STRIPE)/vca_stripe_%.lib: $(STRIPE)/6_final.odb $(STRIPE)/stamps/abstract.sha
 	$(call run_stage,vca_stripe,abstract,VIEW_CORNER=$*)
 
 $(STRIPE)/vca_stripe.lef: $(STRIPE)/vca_stripe_slow.lib
 
 $(TOP)/2_1_floorplan.odb: $(STRIPE_VIEWS)
 
-.PRECIOUS: $(BUILD)/%/1_synth.v $(BUILD)/%/2_1_floorplan.odb $(BUILD)/%/2_2_pdn.odb $(BUILD)/%/3_place.odb
+.PRECIOUS: $(BUILD)/%/1_synth.v $(BUILD)/%/2_1_floorplan.odb $(BUILD)/%/2_2_pdn.odb $(BUILD)/%/3_place.odb \
+  $(BUILD)/%/4_1_tree.odb $(BUILD)/%/4_cts.odb $(BUILD)/%/5_1_grt.odb $(BUILD)/%/5_2_route.odb $(BUILD)/%/6_final.odb %.sha
 
 clean:
 	rm -rf $(STRIPE) $(TOP) $(BUILD)/orfs
