@@ -155,3 +155,22 @@ $(TOP)/2_1_floorplan.odb: $(STRIPE_VIEWS)
 
 clean:
 	rm -rf $(STRIPE) $(TOP) $(BUILD)/orfs
+
+# Layout targets of the routed levels that sign-off does not measure
+.PHONY: check-layout check-layout-top flat-timing ir-drop-share
+check-layout: $(STRIPE)/6_final.odb
+	cd $(ROOT) && LEVEL=vca_stripe openroad -no_init -exit -threads 2 scripts/check_layout.tcl > $(STRIPE)/check_layout.log 2>&1; \
+	  status=$$?; cat $(STRIPE)/check_layout.log; exit $$status
+
+check-layout-top: $(TOP)/6_final.odb $(STRIPE)/6_final.odb
+	cd $(ROOT) && LEVEL=natron_vca openroad -no_init -exit -threads 2 scripts/check_layout.tcl > $(TOP)/check_layout.log 2>&1; \
+	  status=$$?; cat $(TOP)/check_layout.log; exit $$status
+
+# Both read the full sign-off runs of the two levels under build/signoff. Flat
+# timing takes the flow's netlist and parasitics of a level that has none there.
+flat-timing:
+	cd $(ROOT) && sta -no_init -no_splash -exit scripts/flat_timing.tcl > $(BUILD)/flat_timing.log 2>&1; \
+	  status=$$?; cat $(BUILD)/flat_timing.log; exit $$status
+
+ir-drop-share:
+	cd $(ROOT) && $(PYTHON_EXE) scripts/ir_drop_share.py

@@ -299,16 +299,25 @@ proc check_stripe {} {
   set top_layer [flow_setting flow/scripts/setup.tcl {top_layer\(vca_stripe\)}]
   expect {$top_layer eq "M6"} "flow top layer of the partition M6 ($top_layer)"
 
-  # Utilization: cells, taps and macros over the core
+  # Utilization: cells, taps and macros over the core, fill and decap aside.
+  # The outline was sized for 46% at placement. Later stages add the clock
+  # tree and repair buffers, so a routed database only reports it.
   set core [$::block getCoreArea]
   set used 0.0
   foreach inst [$::block getInsts] {
+    if {[regexp {^(FILLER|DECAP)} [[$inst getMaster] getName]]} {
+      continue
+    }
     set box [$inst getBBox]
     set used [expr {$used + [um [$box getDX]] * [um [$box getDY]]}]
   }
   set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
   set percent [expr {100.0 * $used / $core_area}]
-  expect {abs($percent - 46.0) <= 2.0} [format "utilization %.1f%% within 2 points of 46%%" $percent]
+  if {$::layout_stage eq "placed"} {
+    expect {abs($percent - 46.0) <= 2.0} [format "utilization %.1f%% within 2 points of 46%%" $percent]
+  } else {
+    puts [format "info  utilization %.1f%% after routing, held to 46%% at placement" $percent]
+  }
 
   # Pins: pixel stream west and centered, scan south, everything else east
   check_sides pix_* west
@@ -407,12 +416,20 @@ proc check_top {} {
   }
   expect {![llength $inside]} "no instance in the keep-out[expr {[llength $inside] ? ": [lrange $inside 0 4]" : ""}]"
   set routed {}
+  foreach bterm [$::block getBTerms] {
+    foreach bpin [$bterm getBPins] {
+      foreach box [$bpin getBoxes] {
+        if {[reaches $box $keepout]} {
+          lappend routed "pin [$bterm getName]"
+        }
+      }
+    }
+  }
   foreach net [$::block getNets] {
     foreach swire [$net getSWires] {
       foreach box [$swire getWires] {
         if {[reaches $box $keepout]} {
-          lappend routed [$net getName]
-          break
+          lappend routed "[expr {[$box isVia] ? "via" : "[[$box getTechLayer] getName] wire"}] of [$net getName]"
         }
       }
     }
@@ -424,14 +441,15 @@ proc check_top {} {
       while {[$paths getNextPath $path]} {
         set path_shape [odb::dbWirePathShape]
         while {[$paths getNextShape $path_shape]} {
-          if {[reaches [odb::dbWirePathShape_shape_get $path_shape] $keepout]} {
-            lappend routed [$net getName]
+          set shape [odb::dbWirePathShape_shape_get $path_shape]
+          if {[reaches $shape $keepout]} {
+            lappend routed "[expr {[$shape isVia] ? "via" : "[[$shape getTechLayer] getName] wire"}] of [$net getName]"
           }
         }
       }
     }
   }
-  expect {![llength $routed]} "nothing routed in the keep-out[expr {[llength $routed] ? ": [lrange [lsort -unique $routed] 0 4]" : ""}]"
+  expect {![llength $routed]} "nothing routed in the keep-out[expr {[llength $routed] ? ": [join [lrange [lsort -unique $routed] 0 4] {, }]" : ""}]"
 
   # Partitions stacked from u_stripe0 in the north, 8 um in from the west
   # edge, channels of at most 12 um
@@ -496,26 +514,41 @@ proc check_top {} {
   check_chains {16 clk 17 clk 18 clk 19 ring_clk}
 }
 
-set file build/$level/3_place.odb
-if {[info exists ::env(PLACED_DB)]} {
-  set file $::env(PLACED_DB)
-}
-puts "== $level: $file"
-if {![file exists $file]} {
-  error "$file does not exist"
-}
-read_db $file
-set block [ord::get_db_block]
-set tech [ord::get_db_tech]
-set dbu [$tech getDbUnitsPerMicron]
-set die [$block getDieArea]
-switch $level {
-  vca_stripe { check_stripe }
-  natron_vca { check_top }
-  default { error "unknown level $level" }
+proc open_level {file} {
+  puts "== $::level: $file"
+  if {![file exists $file]} {
+    error "$file does not exist"
+  }
+  read_db $file
+  set ::block [ord::get_db_block]
+  set ::tech [ord::get_db_tech]
+  set ::dbu [$::tech getDbUnitsPerMicron]
+  set ::die [$::block getDieArea]
 }
 
-puts "$checked checks, $misses missed"
-if {$misses || !$checked} {
-  exit 1
+proc check_level {} {
+  switch $::level {
+    vca_stripe { check_stripe }
+    natron_vca { check_top }
+    default { error "unknown level $::level" }
+  }
+}
+
+proc finish {} {
+  puts "$::checked checks, $::misses missed"
+  if {$::misses || !$::checked} {
+    exit 1
+  }
+}
+
+# scripts/check_layout.tcl runs the same checks on a routed database
+if {![info exists layout_stage]} {
+  set layout_stage placed
+  set file build/$level/3_place.odb
+  if {[info exists ::env(PLACED_DB)]} {
+    set file $::env(PLACED_DB)
+  }
+  open_level $file
+  check_level
+  finish
 }
