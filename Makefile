@@ -2,7 +2,7 @@
 
 NUM_CORES ?= 8
 
-.PHONY: ci test model cases bench xcheck unit synth place check-floorplan early signoff-function scan-shift
+.PHONY: ci test model cases bench xcheck unit synth place check-floorplan early signoff-function
 
 # the README's test command
 ci:
@@ -47,5 +47,3 @@ signoff-function:
 early:
 	signoff run signoff/vca_stripe.toml --early build/vca_stripe/3_place.odb
 	signoff run signoff/natron_vca.toml --early build/natron_vca/1_synth.v
-scan-shift:
-	tests/scan_shift/run.sh vca_stripe && tests/scan_shift/run.sh natron_vca
