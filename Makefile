@@ -2,7 +2,7 @@
 
 NUM_CORES ?= 8
 
-.PHONY: ci test model cases bench xcheck unit synth place check-floorplan early signoff-function
+.PHONY: ci test model cases bench xcheck unit synth place check-floorplan early signoff-function scan-shift
 
 # the README's test command
 ci:
@@ -47,3 +47,16 @@ signoff-function:
 early:
 	signoff run signoff/vca_stripe.toml --early build/vca_stripe/3_place.odb
 	signoff run signoff/natron_vca.toml --early build/natron_vca/1_synth.v
+
+# Own checks of the routed levels
+.PHONY: check-layout flat-timing ir-drop-share
+check-layout:
+	$(MAKE) -C flow check-layout check-layout-top NUM_CORES=$(NUM_CORES)
+
+flat-timing:
+	$(MAKE) -C flow flat-timing
+
+ir-drop-share:
+	$(MAKE) -C flow ir-drop-share
+scan-shift:
+	tests/scan_shift/run.sh vca_stripe && tests/scan_shift/run.sh natron_vca
