@@ -1,8 +1,9 @@
 #!/usr/bin/env bash
 # Scan shift simulation of a level's netlist.
-# Usage: tests/scan_shift/run.sh [--bad] vca_stripe [NETLIST]
-#        tests/scan_shift/run.sh [--bad] natron_vca [NETLIST [PARTITION_NETLIST]]
-# --bad runs on a copy of the netlist with one SI pin moved, and must fail.
+# Usage: tests/scan_shift/run.sh [--bad|--bad-enable] vca_stripe [NETLIST]
+#        tests/scan_shift/run.sh [--bad|--bad-enable] natron_vca [NETLIST [PARTITION_NETLIST]]
+# --bad runs on a copy of the netlist with one SI pin moved, --bad-enable on
+# one with one SE pin tied low. Both must fail.
 set -uo pipefail
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
@@ -14,22 +15,22 @@ fail() {
   exit 1
 }
 
-bad=0
-if [ "${1:-}" = "--bad" ]; then
-  bad=1
-  shift
-fi
+bad=
+case "${1:-}" in
+  --bad) bad=SI; shift ;;
+  --bad-enable) bad=SE; shift ;;
+esac
 level=${1:-}
 case "$level" in
   vca_stripe|natron_vca) ;;
-  *) fail "usage: tests/scan_shift/run.sh [--bad] vca_stripe|natron_vca [NETLIST [PARTITION_NETLIST]]" ;;
+  *) fail "usage: tests/scan_shift/run.sh [--bad|--bad-enable] vca_stripe|natron_vca [NETLIST [PARTITION_NETLIST]]" ;;
 esac
 netlist=${2:-build/$level/6_final.v}
 partition=${3:-build/vca_stripe/6_final.v}
 
 work=build/scan_shift/$level
-if [ $bad -eq 1 ]; then
-  work=build/scan_shift/$level-bad
+if [ -n "$bad" ]; then
+  work=build/scan_shift/$level-bad-$bad
 fi
 rm -rf "$work"
 mkdir -p "$work"
@@ -45,12 +46,12 @@ if [ "$level" = "natron_vca" ]; then
 fi
 
 # Spoiled copy
-if [ $bad -eq 1 ]; then
+if [ -n "$bad" ]; then
   chain=1
   if [ "$level" = "natron_vca" ]; then
     chain=17
   fi
-  python3 tests/scan_shift/scan_netlist.py spoil "$level" "$netlist" --chain $chain --out "$work/spoiled.v" \
+  python3 tests/scan_shift/scan_netlist.py spoil "$level" "$netlist" --chain $chain --pin $bad --out "$work/spoiled.v" \
     || fail "could not spoil $netlist"
   netlist=$work/spoiled.v
 fi
@@ -59,21 +60,18 @@ fi
 python3 tests/scan_shift/scan_netlist.py prepare "$level" "$netlist" "${prepare_arguments[@]}" --out "$work" \
   || fail "netlist not read"
 
-# Cell models from the kit's Liberty, typical corner
+# Cell models from the kit's Liberty functions, typical corner
 platform=${FLOW_HOME:?FLOW_HOME is not set}/platforms/asap7
 libraries=()
 for vt in LVT SLVT; do
   for family in AO INVBUF OA SEQ SIMPLE; do
-    for library in "$platform"/lib/NLDM/asap7sc7p5t_${family}_${vt}_TT_nldm_2*.lib*; do
-      [ -f "$library" ] || fail "no Liberty for $family $vt"
-      libraries+=("read_liberty -ignore_miss_func $library;")
-    done
+    library=$(ls "$platform"/lib/NLDM/asap7sc7p5t_${family}_${vt}_TT_nldm_2*.lib* 2>/dev/null)
+    [ -f "$library" ] || fail "no Liberty for $family $vt"
+    libraries+=("$library")
   done
 done
-yosys -q -l "$work/yosys.log" -p "${libraries[*]} write_verilog -noattr $work/library.v" > /dev/null \
-  || fail "Yosys could not read the Liberty, see $work/yosys.log"
 macros=(fakeram7_256x32 fakeram7_64x28 fakeram_256x64 fakeregfile_128x64)
-python3 tests/scan_shift/scan_netlist.py models "$work/library.v" --cells "$work/cells.txt" \
+python3 tests/scan_shift/scan_netlist.py models "${libraries[@]}" --cells "$work/cells.txt" \
     --skip ICGx1_ASAP7_75t_L vca_stripe "${macros[@]}" --out "$work/cells.v" \
   || fail "cell models missing"
 
@@ -90,7 +88,7 @@ sources+=("$netlist" "$work/scan_shift_tb.sv")
 echo "scan shift: building"
 verilator --binary --timing -j 4 --build-jobs 4 --timescale 1ns/1ps --top-module scan_shift_tb \
     -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN -Wno-UNOPTFLAT \
-    --x-assign unique --x-initial unique -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0" \
+    --x-assign unique --x-initial unique -fno-dfg -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0" \
     -Mdir "$work/obj" "${sources[@]}" \
     > "$work/build.log" 2>&1
 status=$?

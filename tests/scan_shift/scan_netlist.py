@@ -1,14 +1,8 @@
 #!/usr/bin/env python3
-"""Netlist side of the scan shift simulation.
-
-We read the structural Verilog that OpenROAD writes, trace every chain from
-its scan_in bit to its scan_out bit, write the testbench and the stub models
-that the simulation needs, and afterwards judge the lengths and inversions
-that the testbench measured against the trace. The trace and the testbench
-never share a number: the testbench finds each delay on its own.
-"""
+"""Chain trace, testbench, cell models and verdict of the scan shift simulation."""
 
 import argparse
+import gzip
 import json
 import re
 import sys
@@ -32,7 +26,6 @@ RESETS = ("rst_n", "ring_rst_n")
 
 PARTITION = "vca_stripe"
 
-# Chains of each level, and which partition chain a top chain must enter
 CHAIN_COUNT = {"vca_stripe": 4, "natron_vca": 20}
 
 
@@ -58,7 +51,7 @@ def constant_bits(text):
     base = {"b": 2, "h": 16, "d": 10, "o": 8}[value[0].lower()]
     digits = value[1:].replace("_", "")
     if re.search(r"[xXzZ]", digits):
-        return [f"1'bx"] * int(width)
+        return ["1'bx"] * int(width)
     number = int(digits, base)
     return [f"1'b{(number >> bit) & 1}" for bit in reversed(range(int(width)))]
 
@@ -278,6 +271,7 @@ class Connectivity:
         inversion = 0
         partitions = []
         members = []
+        visited = set()
         while True:
             loads = self.scan_loads(net)
             if len(loads) != 1:
@@ -291,6 +285,9 @@ class Connectivity:
                 return {"flops": flops, "inverted": (flops + inversion) % 2,
                         "own_flops": len(members), "partitions": partitions, "members": members}
             if load[0] == "flop":
+                if load[1] in visited:
+                    raise NetlistError(f"loops back to {clean(load[1])}")
+                visited.add(load[1])
                 flops += 1
                 members.append(load[1])
                 net = self.output_of[load[1]]
@@ -300,11 +297,9 @@ class Connectivity:
                 _, name, bit, output = load
                 chain = self.partition_chains[bit]
                 flops += chain["flops"]
-                inversion ^= (chain["flops"] + chain["inverted"]) % 2
+                inversion ^= (chain["inverted"] - chain["flops"]) % 2
                 partitions.append([clean(name), bit])
                 net = output
-            if flops > 1000000:
-                raise NetlistError("does not end")
 
 
 def single(bits):
@@ -481,8 +476,17 @@ def prepare(arguments):
     else:
         traces[level] = trace_level(top, partition_chains)
 
-    lengths = [chain["flops"] or 0 for chain in traces[level]["chains"]]
-    cycles = 2 * max(lengths + [1]) + 512
+    # Shift each pattern twice the longest chain. An untraced chain may be
+    # as long as all the flops together.
+    chains = traces[level]["chains"]
+    if chains and not any(chain["error"] for chain in chains):
+        longest = max(chain["flops"] for chain in chains)
+    else:
+        flop_counts = {module.name: sum(1 for cell, _, _ in module.instances if SCAN_FLOP.match(cell))
+                       for module in modules}
+        longest = sum(flop_counts.get(cell, 0) + (1 if SCAN_FLOP.match(cell) else 0)
+                      for cell, _, _ in top.instances)
+    cycles = 2 * longest + 512
     with open(f"{arguments.out}/scan_shift_tb.sv", "w") as handle:
         handle.write(bench_text(top, cycles, arguments.seed))
     stubs, cells = stub_text(modules)
@@ -494,30 +498,133 @@ def prepare(arguments):
         json.dump(traces, handle, indent=1)
     for name, trace in traces.items():
         print(f"trace {name}: {trace['scan_flops']} scan flops, chains "
-              + " ".join(str(chain["flops"]) for chain in trace["chains"]))
+              + " ".join("untraced" if chain["error"] else str(chain["flops"]) for chain in trace["chains"]))
+
+
+# Cell models from Liberty
+
+LIBERTY_TOKEN = re.compile(r'"[^"]*"|[{};]|[^{};"]+')
+FUNCTION = re.compile(r"^[A-Za-z0-9_ ()!*&+|^]*$")
+
+
+def liberty_groups(text):
+    """Nested (kind, arguments, attributes, children) groups of a Liberty text.
+
+    The kit leaves out the semicolon after some simple attributes, so a line
+    break ends one as well.
+    """
+    root = ("root", "", {}, [])
+    stack = [root]
+    pending = ""
+
+    def take_attributes(lines):
+        for line in lines:
+            attribute = re.fullmatch(r"\s*([A-Za-z_]\w*)\s*:\s*(.*?)\s*", line)
+            if attribute:
+                stack[-1][2][attribute.group(1)] = attribute.group(2).strip('"')
+
+    for match in LIBERTY_TOKEN.finditer(text):
+        item = match.group()
+        if item == "{":
+            lines = pending.strip().split("\n")
+            take_attributes(lines[:-1])
+            head = re.fullmatch(r"\s*([A-Za-z_]\w*)\s*\((.*)\)\s*", lines[-1])
+            if not head:
+                raise NetlistError(f"Liberty group without a head: {lines[-1][:40]!r}")
+            group = (head.group(1), head.group(2).strip().strip('"'), {}, [])
+            stack[-1][3].append(group)
+            stack.append(group)
+            pending = ""
+        elif item == "}":
+            take_attributes(pending.split("\n"))
+            stack.pop()
+            pending = ""
+        elif item == ";":
+            take_attributes(pending.split("\n"))
+            pending = ""
+        else:
+            pending += item
+    return root
+
+
+def cell_blocks(path, wanted):
+    opener = gzip.open if path.endswith(".gz") else open
+    with opener(path, "rt") as handle:
+        text = handle.read()
+    blocks = {}
+    for match in re.finditer(r"\bcell\s*\(\s*\"?(\w+)\"?\s*\)\s*\{", text):
+        if match.group(1) not in wanted:
+            continue
+        depth = 0
+        for brace in re.finditer(r"[{}]", text[match.end() - 1:]):
+            depth += 1 if brace.group() == "{" else -1
+            if depth == 0:
+                blocks[match.group(1)] = text[match.start():match.end() - 1 + brace.end()]
+                break
+    return blocks
+
+
+def expression(function, cell):
+    if not FUNCTION.match(function):
+        raise NetlistError(f"{cell}: function {function!r} not understood")
+    function = function.strip()
+    if function in ("0", "1"):
+        return f"1'b{function}"
+    return function.replace("!", "~").replace("*", "&").replace("+", "|")
+
+
+def cell_model(name, block):
+    (_, _, _, children), = liberty_groups(block)[3]
+    ports = []
+    states = []
+    lines = []
+    for kind, arguments, attributes, _ in children:
+        if kind == "pin":
+            direction = attributes.get("direction")
+            if direction not in ("input", "output"):
+                raise NetlistError(f"{name}: pin {arguments} is {direction}")
+            ports.append(f"{direction} {arguments}")
+            if direction == "output":
+                if "function" not in attributes:
+                    raise NetlistError(f"{name}: output {arguments} has no function")
+                lines.append(f"  assign {arguments} = {expression(attributes['function'], name)};")
+        elif kind == "ff":
+            if set(attributes) & {"clear", "preset"}:
+                raise NetlistError(f"{name}: flop with a clear or preset")
+            state, inverse = [part.strip() for part in arguments.split(",")]
+            clock = attributes["clocked_on"].strip()
+            edge = "negedge" if clock.startswith("!") else "posedge"
+            states += [f"  reg {state};",
+                       f"  wire {inverse} = ~{state};",
+                       f"  always @({edge} {clock.lstrip('!')}) {state} <= "
+                       f"{expression(attributes['next_state'], name)};"]
+        elif kind in ("latch", "statetable"):
+            raise NetlistError(f"{name}: {kind} cells are not modelled")
+    return [f"module {name} (", ",\n".join(f"  {port}" for port in ports), ");", *states, *lines, "endmodule", ""]
 
 
 def models(arguments):
-    """Keep the kit models of the cells that the netlists use."""
+    """Models of the kit cells that the netlists use, from their Liberty functions."""
     with open(arguments.cells) as handle:
         wanted = set(handle.read().split()) - set(arguments.skip)
-    with open(arguments.library) as handle:
-        text = handle.read()
-    kept = []
-    for match in re.finditer(r"^module (\S+?)\s*\(.*?^endmodule\n", text, flags=re.MULTILINE | re.DOTALL):
-        if match.group(1) in wanted:
-            kept.append(match.group())
-            wanted.discard(match.group(1))
-    if wanted:
-        raise NetlistError("no model for " + " ".join(sorted(wanted)))
+    blocks = {}
+    for library in arguments.libraries:
+        blocks.update(cell_blocks(library, wanted - set(blocks)))
+    missing = wanted - set(blocks)
+    if missing:
+        raise NetlistError("no Liberty cell for " + " ".join(sorted(missing)))
+    lines = ["// Generated by tests/scan_shift/scan_netlist.py from the kit's Liberty functions."]
+    for name in sorted(blocks):
+        lines += cell_model(name, blocks[name])
     with open(arguments.out, "w") as handle:
-        handle.write("// Generated by tests/scan_shift/run.sh from the kit's Liberty through Yosys read_liberty.\n")
-        handle.write("\n".join(kept))
-    print(f"models: {len(kept)} cells")
+        handle.write("\n".join(lines))
+    print(f"models: {len(blocks)} cells")
 
 
 def spoil(arguments):
-    """Move the SI pin of one flop of one chain to the flop two places back."""
+    """Break one flop of one chain: its SI pin moved to the flop two places
+    back, or its SE pin tied low. A tied SE leaves the trace intact, so only
+    the testbench can see it."""
     modules = read_netlist(arguments.netlist)
     module = find_module(modules, arguments.level, arguments.netlist)
     trace = trace_level(module, None)
@@ -526,9 +633,13 @@ def spoil(arguments):
     if chain["error"] or len(members) < 200:
         raise NetlistError(f"chain {arguments.chain} has no 200 own flops to spoil")
     victim = members[100]
-    source = members[98]
-    pins = {name: pins for _, name, pins in module.instances}
-    new_net = pins[source]["QN"][0]
+    if arguments.pin == "SI":
+        pins = {name: pins for _, name, pins in module.instances}
+        new_net = pins[members[98]]["QN"][0]
+        message = (f"{clean(victim)}/SI moved from {clean(members[99])}/QN to {clean(members[98])}/QN")
+    else:
+        new_net = "1'b0"
+        message = f"{clean(victim)}/SE tied low"
     with open(arguments.netlist) as handle:
         text = handle.read()
     header = re.compile(r"\bSDFH\w+\s+" + re.escape(victim) + r"\s*\(")
@@ -537,13 +648,13 @@ def spoil(arguments):
         raise NetlistError(f"no instance {victim}")
     end = text.index(";", match.end())
     statement = text[match.start():end]
-    spoiled, count = re.subn(r"\.SI\(\s*[^)]*\)", lambda _: f".SI({new_net} )", statement)
+    spoiled, count = re.subn(r"\." + arguments.pin + r"\(\s*[^)]*\)",
+                             lambda _: f".{arguments.pin}({new_net} )", statement)
     if count != 1:
-        raise NetlistError(f"{victim} has {count} SI pins")
+        raise NetlistError(f"{victim} has {count} {arguments.pin} pins")
     with open(arguments.out, "w") as handle:
         handle.write(text[:match.start()] + spoiled + text[end:])
-    print(f"spoiled chain {arguments.chain}: {clean(victim)}/SI moved from "
-          f"{clean(members[99])}/QN to {clean(source)}/QN")
+    print(f"spoiled chain {arguments.chain}: {message}")
 
 
 def judge(arguments):
@@ -642,7 +753,7 @@ def main():
     command.add_argument("--out", required=True)
     command.add_argument("--seed", type=int, default=1)
     command = commands.add_parser("models")
-    command.add_argument("library")
+    command.add_argument("libraries", nargs="+")
     command.add_argument("--cells", required=True)
     command.add_argument("--skip", nargs="*", default=[])
     command.add_argument("--out", required=True)
@@ -650,6 +761,7 @@ def main():
     command.add_argument("level", choices=sorted(CHAIN_COUNT))
     command.add_argument("netlist")
     command.add_argument("--chain", type=int, required=True)
+    command.add_argument("--pin", choices=("SI", "SE"), default="SI")
     command.add_argument("--out", required=True)
     command = commands.add_parser("judge")
     command.add_argument("level", choices=sorted(CHAIN_COUNT))
