@@ -151,7 +151,10 @@ $(STRIPE)/vca_stripe.lef: $(STRIPE)/vca_stripe_slow.lib
 $(TOP)/2_1_floorplan.odb: $(STRIPE_VIEWS)
 
 .PRECIOUS: $(BUILD)/%/1_synth.v $(BUILD)/%/2_1_floorplan.odb $(BUILD)/%/2_2_pdn.odb $(BUILD)/%/3_place.odb \
-  $(BUILD)/%/4_1_tree.odb $(BUILD)/%/4_cts.odb $(BUILD)/%/5_1_grt.odb $(BUILD)/%/5_2_route.odb $(BUILD)/%/6_final.odb %.sha
+  $(BUILD)/%/4_1_tree.odb $(BUILD)/%/4_cts.odb $(BUILD)/%/5_1_grt.odb $(BUILD)/%/5_2_route.odb $(BUILD)/%/6_final.odb
+
+# Stamps are kept, so that the next run compares against them
+.NOTINTERMEDIATE:
 
 clean:
 	rm -rf $(STRIPE) $(TOP) $(BUILD)/orfs
