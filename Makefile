@@ -2,6 +2,20 @@
 
 NUM_CORES ?= 8
 
+.PHONY: all handoff signoff
+
+# both levels to GDS, with the hand-off views (GDS, LEF, Liberty, netlist,
+# SPEF, SDC) in build/vca_stripe and build/natron_vca
+all: handoff
+
+handoff:
+	$(MAKE) -C flow all NUM_CORES=$(NUM_CORES)
+
+# every level from its RTL to GDS, then signoff and the project's own checks.
+# Each step runs even when an earlier one fails, and the target fails at the end.
+signoff: handoff
+	scripts/signoff_all.sh
+
 .PHONY: ci test model cases bench xcheck unit synth place check-floorplan early signoff-function scan-shift
 
 # the README's test command

@@ -28,7 +28,7 @@ global_route -end_incremental -congestion_report_file $build/5_1_congestion_repa
 
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin 5 -repair_tns 100
-repair_timing -hold -hold_margin 12 -allow_setup_violations
+repair_timing -hold -hold_margin 4
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/5_1_congestion_timing.rpt

@@ -1,0 +1,41 @@
+#!/usr/bin/env bash
+# signoff and the own checks on both built levels; fails if any of them fails
+set -uo pipefail
+cd "$(dirname "$0")/.."
+failed=()
+
+run() {
+  local name=$1
+  shift
+  echo "== $name"
+  if ! "$@"; then
+    failed+=("$name")
+  fi
+}
+
+verdict() {
+  local name=$1
+  shift
+  echo "== $name"
+  signoff run "$@" -j 8 | tee "build/signoff_$name.log" | tail -n 3
+  if ! tail -n 1 "build/signoff_$name.log" | grep -q '^SIGNOFF PASS'; then
+    failed+=("$name")
+  fi
+}
+
+verdict vca_stripe signoff/vca_stripe.toml
+verdict natron_vca signoff/natron_vca.toml
+run scan-shift-stripe tests/scan_shift/run.sh vca_stripe
+run scan-shift-top tests/scan_shift/run.sh natron_vca
+run drift-loop tests/drift_loop/run.sh
+run check-layout make -C flow check-layout check-layout-top
+run slvt-share python3 scripts/slvt_share.py
+run ir-drop-share python3 scripts/ir_drop_share.py
+run flat-timing scripts/flat_timing.sh
+
+echo
+if [ ${#failed[@]} -gt 0 ]; then
+  echo "not passed: ${failed[*]}"
+  exit 1
+fi
+echo "every check passed"
