@@ -61,7 +61,8 @@ python3 tests/scan_shift/scan_netlist.py prepare "$level" "$netlist" "${prepare_
   || fail "netlist not read"
 
 # Cell models from the kit's Liberty functions, typical corner
-platform=${FLOW_HOME:?FLOW_HOME is not set}/platforms/asap7
+[ -n "${FLOW_HOME:-}" ] || fail "FLOW_HOME is not set"
+platform=$FLOW_HOME/platforms/asap7
 libraries=()
 for vt in LVT SLVT; do
   for family in AO INVBUF OA SEQ SIMPLE; do
@@ -84,7 +85,8 @@ if [ "$level" = "natron_vca" ]; then
 fi
 sources+=("$netlist" "$work/scan_shift_tb.sv")
 
-# Build
+# Build. Verilator's DFG pass and an optimizing C++ compile would cost
+# minutes on these netlists and save a second or two of simulation.
 echo "scan shift: building"
 verilator --binary --timing -j 4 --build-jobs 4 --timescale 1ns/1ps --top-module scan_shift_tb \
     -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN -Wno-UNOPTFLAT \
