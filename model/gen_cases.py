@@ -31,6 +31,20 @@ def band_map():
     return ids
 
 
+def line_map():
+    """Contacts in columns 0 to 54 of map line 0 and nowhere else."""
+    ids = np.full((64, 64), 255, dtype=np.int64)
+    ids[0, :55] = np.arange(55) % 32
+    return ids
+
+
+def scatter_map(seed):
+    """Contact pixels at random, seven in ten, so that beats load the banks in every pattern."""
+    rng = np.random.default_rng(seed)
+    ids = rng.integers(0, 32, size=(64, 64))
+    return np.where(rng.random((64, 64)) < 0.7, ids, 255)
+
+
 def dense_map():
     y, x = np.mgrid[0:64, 0:64]
     return 4 * (y % 8) + (x % 4)
@@ -133,6 +147,36 @@ def render(scene, height, true_offset, seed):
     return images
 
 
+def line_sum_images(height, seed):
+    """Images for line_map in which every tile gives the y fit an exact quotient.
+
+    The correlator sees image lines 1, 0 and 63 of each tile row through map line 0, as the
+    lower neighbour, the peak and the upper neighbour of the y fit. Columns 0 to 54 of those
+    lines are 60, 81 on average and 70, so over four stripes N = 2,200 and E = 7,040, and
+    (16 |N| + E) / 2E is exactly 3. Line 0 keeps columns 0 and 55, and 54 and 63, equal,
+    so that the three x shifts give equal sums. Columns 55 to 62 of line 63 are bright, and
+    no mask of the fit's column covers them. Other lines are random texture.
+    """
+    rng = np.random.default_rng(seed)
+    images = rng.integers(20, 236, size=(4, height, model.WIDTH))
+    for s in range(4):
+        for y in range(height):
+            line = y % model.TILE
+            for k in range(model.TILES):
+                tile = images[s, y, model.TILE * k:model.TILE * (k + 1)]
+                if line == 0:
+                    step = rng.integers(-20, 21, size=27)
+                    tile[:55] = 81 + np.concatenate((step, -step, [0]))[rng.permutation(55)]
+                    tile[55] = tile[0]
+                    tile[63] = tile[54]
+                elif line == 1:
+                    tile[:55] = 60
+                elif line == 63:
+                    tile[:55] = 70
+                    tile[55:63] = rng.integers(180, 236, size=8)
+    return images.astype(np.uint8)
+
+
 def steady(offset_x, offset_y):
     """Constant true offset, in pixels."""
     return lambda y: (round(256 * offset_x), round(256 * offset_y))
@@ -185,6 +229,7 @@ class Case:
     flush: bool = False
     seed: int = 1
     checks: list = field(default_factory=list)
+    images: object = None
 
 
 def four_classes(first=1):
@@ -305,6 +350,22 @@ def build_cases():
     cases.append(Case("faint", scene, 128, (5, 3), drift,
                       ctrl_word(track_en=True, drift_k=1, class_k=3), usual_words(class_of, gray), seed=23,
                       checks=["moving"]))
+
+    # Every tile gives the y fit an exact quotient of 3/16 pixel and equal sums in x, so
+    # that a rounding step of the division, a small error in one x sum or a wrong mask
+    # column in the upper row moves the offset.
+    class_of = four_classes()
+    gray = {1: 64, 2: 64, 3: 64, 4: 64}
+    cases.append(Case("exact_fit", Scene(line_map(), class_of, gray), 64, (0, 0), None,
+                      ctrl_word(track_en=True, drift_k=0, class_k=3), usual_words(class_of, gray),
+                      flush=True, seed=24, checks=["exact_fit"], images=line_sum_images))
+
+    # Contacts at random give bank conflicts of every pattern and masks that differ in
+    # every group of eight columns, with tracking on.
+    scene, words = usual_scene(scatter_map(25))
+    cases.append(Case("scatter", scene, 64, (0, 0), steady(0.3125, -0.1875),
+                      ctrl_word(track_en=True, drift_k=1, class_k=3), words, flush=True, seed=26,
+                      checks=["conflicts", "moving"]))
     return cases
 
 
@@ -316,7 +377,10 @@ def expect(condition, message):
 def write_case(case):
     folder = CASES_DIR / case.name
     folder.mkdir(parents=True, exist_ok=True)
-    images = render(case.scene, case.lines, case.true_offset, case.seed)
+    if case.images:
+        images = case.images(case.lines, case.seed)
+    else:
+        images = render(case.scene, case.lines, case.true_offset, case.seed)
     streams = [model.beats_from_image(images[s]) for s in range(4)]
     writes = register_writes(case.scene.ids, case.scene.class_of, case.class_words, case.ofs, case.ctrl)
     settings = model.apply_register_writes(writes)
@@ -357,6 +421,14 @@ def write_case(case):
         expect(result.tile_rows >= 4, f"{case.name}: {result.tile_rows} tile rows")
         expect(abs(result.offsets[0][0] - case.ofs[0]) >= 8 or abs(result.offsets[0][1] - case.ofs[1]) >= 8,
                f"{case.name}: first offset {result.offsets[0]} moves less than half a pixel")
+
+    if "exact_fit" in case.checks:
+        expect(all((m[2], m[3]) == (0, 3) for m in result.measurements),
+               f"{case.name}: measurements {sorted(set((m[2], m[3]) for m in result.measurements))}")
+
+    if "conflicts" in case.checks:
+        loads = set().union(*(set(load) for load in result.bank_load))
+        expect({2, 3, 4} <= loads, f"{case.name}: bank loads {sorted(loads)}")
 
     if "moving" in case.checks:
         tracked = [case.ofs] + result.offsets
