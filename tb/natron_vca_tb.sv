@@ -914,6 +914,19 @@ module natron_vca_tb;
     run_scan("faint contacts", 0, "");
   endtask
 
+  // a further case after a core reset, which clears the rows that the last scan left open
+  task automatic next_case(input string name, input string what);
+    core_reset(40, 1);
+    wait_core_ready({"before the scan of ", name});
+    load_case(name);
+    apply_registers(1, 1, '0, '0);
+    for (int s = 0; s < 4; s++) begin
+      pixel_gaps(s, 0, 0);
+    end
+    u_candidate.ready_percent = 100;
+    run_scan(what, 0, "");
+  endtask
+
   // flush what a scan left, and take the count of classified contacts from the core
   task automatic flush_leftovers();
     logic [31:0] value;
@@ -1511,10 +1524,10 @@ module natron_vca_tb;
     case (test_name)
       "classes": watchdog_us = 650.0;
       "dense": watchdog_us = 600.0;
-      "resets": watchdog_us = 400.0;
+      "drift", "resets", "hazards": watchdog_us = 450.0;
       "flush": watchdog_us = 550.0;
-      "drift", "rowstep", "markers", "restart": watchdog_us = 320.0;
-      "workload", "hazards": watchdog_us = 250.0;
+      "rowstep", "markers", "restart": watchdog_us = 320.0;
+      "workload": watchdog_us = 250.0;
       default: watchdog_us = 200.0;
     endcase
     void'($value$plusargs("watchdog_us=%f", watchdog_us));
@@ -1529,9 +1542,15 @@ module natron_vca_tb;
     case (test_name)
       "workload": test_workload();
       "dense": test_dense();
-      "drift": test_plain(15, 2, 80);
+      "drift": begin
+        test_plain(15, 2, 80);
+        next_case("exact_fit", "fit on an exact quotient");
+      end
       "edges": test_plain(0, 0, 100);
-      "hazards": test_plain(10, 1, 85);
+      "hazards": begin
+        test_plain(10, 1, 85);
+        next_case("scatter", "contacts at random");
+      end
       "flush": test_flush();
       "rowstep": test_plain(10, 1, 90);
       "classes": test_classes();
