@@ -1524,7 +1524,8 @@ module natron_vca_tb;
     case (test_name)
       "classes": watchdog_us = 650.0;
       "dense": watchdog_us = 600.0;
-      "drift", "resets", "hazards": watchdog_us = 450.0;
+      "resets": watchdog_us = 400.0;
+      "drift", "hazards": watchdog_us = 450.0;
       "flush": watchdog_us = 550.0;
       "rowstep", "markers", "restart": watchdog_us = 320.0;
       "workload": watchdog_us = 250.0;
