@@ -388,3 +388,23 @@ their class mean. The base design reserves that bit, keeps at least 100 ps of
 setup slack on every path into bank select, registers the instance column to
 arrive with the contact ID, and leaves free area around the bank steering
 and the class unit's update logic.
+
+RTL freeze and outline
+----------------------
+
+The RTL is frozen at commit ``aec2f53``, the last change under ``rtl/``, which
+is the RTL that the first full pass to GDS was built from. From here on an
+RTL change needs a reason from a report, the review table or a failing test,
+and the two late changes above go in as ECOs on the routed database.
+
+The outline is fixed with it:
+
+===========================  ======================================
+item                         size
+===========================  ======================================
+die (``natron_vca``)         271.30 x 407.16 um, 110,463 um2 (3:2)
+partition (``vca_stripe``)   206.28 x 91.26 um, four instances
+partition core               204.12 x 89.10 um, sized for 46% at placement
+PLL keep-out                 35 x 35 um at the northeast corner
+channels between partitions  at most 12 um
+===========================  ======================================

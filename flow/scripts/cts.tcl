@@ -54,7 +54,7 @@ proc tree_root {net} {
         set driver [$iterm getInst]
       }
     }
-    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]] || ![string match clk* [$driver getName]]} {
+    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
       return [$net getName]
     }
     set net [[$driver findITerm A] getNet]

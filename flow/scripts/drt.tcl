@@ -7,7 +7,6 @@ if {![grt::have_routes]} {
   error "No global routes in 5_1_grt.odb"
 }
 detailed_route -output_drc $build/5_2_route_drc.rpt \
-  -bottom_routing_layer M2 -top_routing_layer $top_layer($level) \
   -droute_end_iter 64 -verbose 1
 check_antennas -report_file $build/5_2_antenna.rpt
 if {![design_is_routed]} {
