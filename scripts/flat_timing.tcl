@@ -71,6 +71,44 @@ proc gate_libraries {tag} {
   return $copies
 }
 
+# Sign-off reads a flat layout, so where names hold a slash it gives its SPEF
+# the divider |. Our netlists are read from Verilog with the slash escaped in
+# those names, and they match only with the divider /, so such a file is read
+# from a copy whose header has / again.
+proc read_parasitics {file path} {
+  set channel [open $file]
+  set head [read $channel 4096]
+  if {![regexp -line {^\*DIVIDER (\S)$} $head -> divider]} {
+    close $channel
+    error "$file has no DIVIDER line"
+  }
+  if {$divider eq "|"} {
+    seek $channel 0
+    set copy $::out/parasitics/[string map {/ _} $file]
+    file mkdir [file dirname $copy]
+    set target [open $copy w]
+    while {[gets $channel line] >= 0} {
+      if {$line eq "*DIVIDER |"} {
+        puts $target "*DIVIDER /"
+        break
+      }
+      puts $target $line
+    }
+    fcopy $channel $target
+    close $target
+    set file $copy
+  } elseif {$divider ne "/"} {
+    close $channel
+    error "$file has the divider $divider"
+  }
+  close $channel
+  if {$path eq ""} {
+    read_spef $file
+  } else {
+    read_spef -path $path $file
+  }
+}
+
 # One session: one corner and one mode
 proc session {tag mode} {
   suppress_msg 1212
@@ -101,9 +139,9 @@ proc session {tag mode} {
     }
   }
 
-  read_spef [spef_file $top $tag]
+  read_parasitics [spef_file $top $tag] {}
   foreach index {0 1 2 3} {
-    read_spef -path u_stripe$index [spef_file $stripe $tag]
+    read_parasitics [spef_file $stripe $tag] u_stripe$index
   }
 
   # Every driver of a loaded net carries parasitics. Unused SRAM outputs and
@@ -185,10 +223,9 @@ proc run_sessions {} {
       # A warning while reading means a black box, a SPEF name that matched
       # nothing or a constraint on no object
       set stop [string first "READ DONE" $text]
-      foreach line [split [string range $text 0 [expr {$stop < 0 ? "end" : $stop}]] \n] {
-        if {[regexp {^Warning} $line]} {
-          fail "$mode at $tag: $line"
-        }
+      set warnings [regexp -all -inline -line {^Warning.*$} [string range $text 0 [expr {$stop < 0 ? "end" : $stop}]]]
+      if {[llength $warnings]} {
+        fail "$mode at $tag: [llength $warnings] warnings while reading, the first: [lindex $warnings 0]"
       }
       if {![regexp -line {^ANNOTATION (\d+) (.*)$} $text -> bare names] || $bare} {
         fail "$mode at $tag: [expr {[info exists names] ? $names : "no annotation count"}]"
@@ -220,6 +257,8 @@ set results [run_sessions]
 # Flat against each level alone: slack in ns, failing endpoints in brackets
 puts ""
 puts [format "%-6s %-6s %-6s %14s %12s %12s  %s" mode corner check "flat" "top alone" "stripe alone" "worst flat endpoint"]
+set unread {}
+set negative {}
 foreach mode $modes {
   foreach {tag corner} $corner_tags {
     foreach check {setup hold} {
@@ -233,7 +272,7 @@ foreach mode $modes {
       foreach level {natron_vca vca_stripe} {
         set value [signoff_figure $level ${check}_slack_${mode}_${tag}_ns]
         if {$value eq ""} {
-          fail "$level: no figure ${check}_slack_${mode}_${tag}_ns in build/signoff/$level/report.json"
+          dict lappend unread $level ${check}_slack_${mode}_${tag}_ns
           lappend alone "not run"
         } else {
           lappend alone [format "%.4f" $value]
@@ -241,10 +280,18 @@ foreach mode $modes {
       }
       puts [format "%-6s %-6s %-6s %9.4f (%d) %12s %12s  %s" $mode $tag $check $slack $failing {*}$alone $endpoint]
       if {$slack < 0} {
-        fail "$check slack at $tag in $mode is $slack ns"
+        lappend negative "$check slack at $tag in $mode is $slack ns"
       }
     }
   }
+}
+
+puts ""
+foreach text $negative {
+  fail $text
+}
+dict for {level names} $unread {
+  fail "$level: [llength $names] slack figures missing from build/signoff/$level/report.json ([lindex $names 0] ...)"
 }
 
 puts ""

@@ -1,0 +1,108 @@
+Own layout, IR drop and flat timing checks on bad inputs
+=========================================================
+
+``scripts/check_layout.tcl``, ``scripts/ir_drop_share.py`` and
+``scripts/flat_timing.tcl`` cover the targets that sign-off leaves to the
+project on a routed design. No routed database of either level existed when
+they were written, so each was run on copies of the placed databases that we
+spoiled on purpose, and on the same copies unspoiled. Each spoil below was the
+only change to its copy, and each run exited with status 1.
+
+PLL keep-out and SLVT share
+---------------------------
+
+The copies were made from ``build/natron_vca/3_place.odb`` in an OpenROAD
+session. Every copy got one M3 wire of a signal net outside the keep-out, so
+that it counts as routed. The check was then run as
+``ROUTED_DB=COPY STRIPE_DB=build/vca_stripe/3_place.odb LEVEL=natron_vca openroad -no_init -exit scripts/check_layout.tcl``.
+
+======================================================  ==========================================================
+spoil                                                    line printed
+======================================================  ==========================================================
+none                                                     ``55 checks, 0 missed`` (status 0)
+M3 wire from 10 um west of the keep-out to 20 um in it   ``MISS  nothing routed in the keep-out: M3 wire of _0002_``
+a lone M3-M4 via of a signal net, 15 um inside it        ``MISS  nothing routed in the keep-out: via of _0002_``
+a lone M3-M4 via of VDD, 5 um from the corner            ``MISS  nothing routed in the keep-out: via of VDD``
+a standard cell moved 20 um into the keep-out            ``MISS  no instance in the keep-out: _3942_``
+======================================================  ==========================================================
+
+For the SLVT share, 12,000 standard cells of a copy of
+``build/vca_stripe/3_place.odb`` were swapped to their ``_SL`` twins and the
+unspoiled top was checked against it (``STRIPE_DB``)::
+
+   info  natron_vca: 45 SLVT among 21962 standard cells (0.2%)
+   info  vca_stripe (.../stripe_slvt.odb): 12000 SLVT among 32696 standard cells (36.7%)
+   MISS  SLVT 31.5% of the whole design's 152746 cells, at most 28%
+
+The partition's own run on that copy passes, because the limit binds the whole
+design and the partition's share is only reported. A missing partition
+database stops the top's run (``/nonexistent does not exist``), and so does a
+database without signal wires (``natron_vca has no routed signal net``), which
+would otherwise pass the keep-out's routing check for want of wires.
+
+IR drop shared between the levels
+---------------------------------
+
+We wrote sign-off reports by hand in the format of ``report.json``, with the
+``ir`` check's ``drop/VDD`` and ``drop/VSS`` items, naming the placed
+databases as their inputs with the right hashes. The partition's report gave
+0.82% and 0.74%. They were run as
+``python3 scripts/ir_drop_share.py --stripe STRIPE_REPORT --top TOP_REPORT``.
+
+===========================================  ==================================================================
+top report                                    lines printed
+===========================================  ==================================================================
+1.90% and 1.70%                               ``VSS 0.740 1.700 2.440 3.0 ok``, ``within the limit`` (status 0)
+1.90% and 2.35%                               ``VSS 0.740 2.350 3.090 3.0 MISS``, ``over the limit``
+no ``drop/VSS`` item                          ``FAIL  natron_vca: no drop for VSS in ... (ir check pass)``
+a database hash that is not the file's        ``FAIL  ... was run on an earlier build/natron_vca/3_place.odb``
+===========================================  ==================================================================
+
+The reports that sign-off has written so far have no ``ir`` check, and the
+script says so: ``FAIL  build/signoff/vca_stripe/report.json has no ir check
+(not run: True)``.
+
+Flat timing
+-----------
+
+With no routed netlist of either level, ``scripts/flat_timing.tcl`` stops
+before any session, once for each missing file::
+
+   FAIL  vca_stripe: build/vca_stripe/6_final.spef does not exist
+   FAIL  vca_stripe: build/vca_stripe/6_final.v does not exist
+
+To run its sessions at all, we wrote each level's netlist from its placed
+database and estimated parasitics from placement
+(``estimate_parasitics -placement -spef_file``), and pointed the script at
+them with ``FLAT_VCA_STRIPE_NETLIST`` and the like. The spoil gave the top the
+partition's SPEF::
+
+   FAIL  func at SS: 161176 warnings while reading, the first: Warning 1648: .../vca_stripe_SS.spef line 442, instance u_drain_port.out_valid$_SDFFE_PN0P_:QN not found.
+   FAIL  func at SS: loaded nets without parasitics _3942_/Y _3943_/Y _3944_/Y _3945_/Y _3947_/Y
+
+The right SPEF files linked, annotated every loaded net and read both modes'
+constraints without a warning. So did copies of them whose header gives the
+divider ``|``, as sign-off writes it where names hold a slash, which the
+script reads from a copy with ``/`` again. Read with ``|``, 200,303 loaded
+nets had no parasitics. Their slacks mean nothing, because a placed
+design has no clock tree, so they are not given here. The comparison with
+each level's own slack was not tried, since no full sign-off run has slack
+figures yet.
+
+Clock gates in shift mode
+-------------------------
+
+With ``scan_en`` held at 1, OpenSTA passes no rising edge through ``ICGx1``,
+whose rising arc is conditional on ``ENA + !ENA * SE``. The flat sessions read
+copies of the sequential libraries without that condition. On the top's
+placed netlist in shift mode, the scan input of
+``u_drift_tracker/g_set[3].tile_q[3]`` behind the gate
+``u_drift_tracker/g_set[3].u_gate.u_icg`` had ``No paths found`` with the
+kit's libraries and a timed path with the copies.
+
+Not checked
+-----------
+
+Signal and clock wires above a level's top layer are not checked by these
+scripts, because sign-off's ``routing`` check judges them from ``top_layer``
+in each level's configuration.
