@@ -3,22 +3,76 @@ Mutants of the top-level bench
 
 ``signoff run signoff/natron_vca.toml --only mutants`` draws 30 mutants over
 all modules and 20 more in control logic, and the bench must catch 26 and 14.
+``signoff run signoff/vca_stripe.toml --only mutants`` draws its own 30 and 20
+in the partition and runs the same bench, with the mutant in all four of
+``u_stripe0`` to ``u_stripe3``.
 
-=========================================  ==============  ===========
-bench                                      all (bar 26)    control (bar 14)
-=========================================  ==============  ===========
+=========================================  ==============  ===========  ==============  ===========
+bench                                      top, all        top,         partition,      partition,
+                                           (bar 26)        control      all (bar 26)    control
+                                                           (bar 14)                     (bar 14)
+=========================================  ==============  ===========  ==============  ===========
 12 runs as first written                   21 of 30        16 of 20
-with the cases tracking, lone_stripe,      25 of 30        16 of 20
+with the cases tracking, lone_stripe,      25 of 30        16 of 20     25 of 30        20 of 20
 band and faint added to existing runs
-=========================================  ==============  ===========
+with exact_fit after drift and scatter     26 of 30        16 of 20     28 of 30        20 of 20
+after hazards
+=========================================  ==============  ===========  ==============  ===========
 
 The second row is from the run at commit 390071d (621 s at six threads,
-``build/signoff/mut-work``). The new scans caught mutant 4 and 16 (dense run:
-stripe 3 tracking alone, so the tracker's reference stripe changes), 13 (flush
-run: faint contacts make the fit's peak shallow, so low bits of a partial sum
-matter) and 22 (classes run: a stripe enabled after sitting out a scan).
+``build/signoff/mut-work``), and its partition figures from commit 5428e15.
+The new scans caught mutant 4 and 16 (dense run: stripe 3 tracking alone, so
+the tracker's reference stripe changes), 13 (flush run: faint contacts make
+the fit's peak shallow, so low bits of a partial sum matter) and 22 (classes
+run: a stripe enabled after sitting out a scan).
 
-Nine survive. We worked each through by hand; none was proved by a tool.
+The third row is from commit 8ee31dd at four threads (838 s for the top in
+``build/signoff/mut-top``, 429 s for the partition in
+``build/signoff/mut-stripe``). Both levels now pass their bars, and their rows
+have left ``signoff/pending``. ``--only lock,design,bench,coverage`` still
+passes at the top, with 100% of lines and branches and 30.9 s for all runs
+together.
+
+The two new cases
+-----------------
+
+Before this row no tracked scan could see a wrong mask group, because every
+map in a tracked case repeats every 8 or 4 columns, so all groups of a mask row
+hold the same bits. Nor could a scan see a small error in one correlation sum,
+because the fits of those scans are far from any rounding step.
+
+``exact_fit`` places contacts in columns 0 to 54 of map line 0 alone, so the
+correlator sees only image lines 63, 0 and 1 of each tile row. Those lines are
+written so that the three x shifts give equal sums (the x fit has no maximum
+and gives 0) and the y fit's quotient (16 |N| + E) / 2E is exactly 3 in every
+tile, with N = 2,200 and E = 7,040 over four stripes. Tracking runs with
+``drift_k`` 0, so the offset after the tile row is the last tile's fit,
+(0, 3/16). The generator checks every tile's measurement. It caught:
+
+* top 20, the divider's 3V term one too large, which gives 2/16 instead of 3
+  (``OFS_NOW reads x 0 y 2``),
+* partition 18, bit 5 of the working sum of shift 3 inverted, which unbalances
+  the flat x sums and gives -16 (``OFS_NOW reads x -16 y 3``),
+* partition 6, group 7 of the upper mask row loaded with group 6's bits, which
+  lets bright pixels of line 63 into the upper neighbour (``x 0 y 16``), and
+  also partition 23 (``x -1 y 7``).
+
+``scatter`` puts a random contact on seven pixels in ten, so beats load the
+banks in every pattern, including two updates on bank 2 or bank 3 alone, which
+the hazards map lacks. It runs with tracking on and a flush. It caught
+partition 91, where such a beat gets no extra bank cycle and its second update
+is lost (a record that the model does not have), and partition 23, where the
+mask groups of even map words hold the odd words' bits (the offset comes out
+3/16 instead of 2/16 in x).
+
+Each scan follows its run's own scan after a core reset. All twelve runs take
+27.4 s together in ``tb/run_bench.sh``, and each case adds 0.65 MB to
+``tests/cases``, which now holds 22 MB.
+
+Survivors at the top
+--------------------
+
+Eight survive. We worked each through by hand; none was proved by a tool.
 
 * 2, 17, 100 and 105 look equivalent. Bit 0 of a 6-bit line number does not
   change the compare ``>= 8``. The accumulator's skid register only fills
@@ -28,24 +82,25 @@ Nine survive. We worked each through by hand; none was proved by a tool.
   read only one cycle after the pairing fires.
 * 29 and 110 change only which words are rewritten with their own data, or the
   order of drain records, which the specification leaves free.
-* 92 needs a cell row shorter than 8 lines between two rows, which the
-  tracker's step size does not allow. Not proved.
+* 92 needs a cell row shorter than 8 lines between two open rows, so that a new
+  row finds the row two before it still open. The tracker's step size does not
+  allow it, but an ``OFS`` write during a scan does. With ``ofs_y`` at -32
+  pixels, row 2 starts at line 160, and a write of +31 pixels taken at line 162
+  starts row 3 while row 1 is open. The reference model has no ``OFS`` write
+  within a scan, so no case can give the expected records yet.
 * 7 changes which status snapshot from before a core reset still reaches the
   ring, which the specification leaves open.
-* 20 matters only on an exact rounding tie in the y fit. A search of 1,024
-  noise-free offsets in the model found none, because the sums come in
-  multiples of 128, and the bench has no way to feed the fit directly.
 
-The bar of 26 is not met, and ``natron_vca:mutants`` stays in
-``signoff/pending`` with this figure.
+Survivors of the partition
+--------------------------
 
-The partition's own draw (``signoff run signoff/vca_stripe.toml --only
-mutants``, the same bench through ``dut.u_stripe0`` to ``u_stripe3``, 393 s at
-eight threads, at commit 5428e15) also caught 25 of 30, with control logic
-passing. Its survivors: 28 holds bit 23 of a working sum at 0, which no tile
-sum reaches (sums are below 2^20), so it looks equivalent; 18 inverts bit 5 of
-one working sum, which moves a tile's fit by less than the offset's 1/16
-pixel step in the bench's scans; 6 and 23 disturb the mask shadow load of one
-group, 7 the drain arbiter's round-robin order (the record order is free) and
-91 the issue stage's extra-slot count, and were not analysed further. They
-need better tests. ``vca_stripe:mutants`` stays in ``signoff/pending``.
+* 28 holds bit 23 of a working sum at 0, which no tile sum reaches (sums are
+  below 2^20), so it looks equivalent.
+* 7 changes one term of the drain arbiter's round robin, so that after a grant
+  to bank ``b`` the order is ``b + 1``, ``b + 2``, ``b`` and bank ``b - 1`` is
+  never offered. The order of records is free, but this is more than an order.
+  When bank ``b - 1`` is the only bank with queued records, it is never
+  granted, and the drain and any flush wait for ever. The bench's maps put
+  contacts on all four banks, so the queues empty together. A map with contacts
+  on banks 0 and 1 alone would likely leave bank 0 waiting behind bank 1 in the
+  final flush. We have not written that case.
