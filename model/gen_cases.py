@@ -45,6 +45,13 @@ def scatter_map(seed):
     return np.where(rng.random((64, 64)) < 0.7, ids, 255)
 
 
+def two_bank_map(seed):
+    """Contact pixels at random, seven in ten, with contacts of banks 0 and 1 alone."""
+    rng = np.random.default_rng(seed)
+    ids = 4 * rng.integers(0, 8, size=(64, 64)) + rng.integers(0, 2, size=(64, 64))
+    return np.where(rng.random((64, 64)) < 0.7, ids, 255)
+
+
 def dense_map():
     y, x = np.mgrid[0:64, 0:64]
     return 4 * (y % 8) + (x % 4)
@@ -366,6 +373,12 @@ def build_cases():
     cases.append(Case("scatter", scene, 64, (0, 0), steady(0.3125, -0.1875),
                       ctrl_word(track_en=True, drift_k=1, class_k=3), words, flush=True, seed=26,
                       checks=["conflicts", "moving"]))
+
+    # With contacts on two banks alone, the final flush drains records from banks 0
+    # and 1 only, so a round robin that skips a bank leaves that bank's records waiting.
+    scene, words = usual_scene(two_bank_map(27))
+    cases.append(Case("two_banks", scene, 64, (0, 0), steady(0.3125, -0.1875), ctrl_word(class_k=3),
+                      words, flush=True, seed=28))
     return cases
 
 
