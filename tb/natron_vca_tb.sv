@@ -1527,6 +1527,7 @@ module natron_vca_tb;
       "resets": watchdog_us = 400.0;
       "drift", "hazards": watchdog_us = 450.0;
       "flush": watchdog_us = 550.0;
+      "edges": watchdog_us = 360.0;
       "rowstep", "markers", "restart": watchdog_us = 320.0;
       "workload": watchdog_us = 250.0;
       default: watchdog_us = 200.0;
@@ -1547,7 +1548,12 @@ module natron_vca_tb;
         test_plain(15, 2, 80);
         next_case("exact_fit", "fit on an exact quotient");
       end
-      "edges": test_plain(0, 0, 100);
+      "edges": begin
+        test_plain(0, 0, 100);
+        if (case_name == "edges") begin
+          next_case("two_banks", "contacts on two banks");
+        end
+      end
       "hazards": begin
         test_plain(10, 1, 85);
         next_case("scatter", "contacts at random");
