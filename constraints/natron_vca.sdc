@@ -28,6 +28,11 @@ if {[info exists ::env(SIGNOFF_MODE)]} {
   set_multicycle_path -setup 10 -from [get_ports scan_en]
   # and its hold check stays at the launch edge
   set_multicycle_path -hold 9 -from [get_ports scan_en]
+  # scan_en is timed on clk, so its ring_clk loads fall under the crossing
+  # bound, which counts from the clk reference register of the input delay.
+  # Both sign-off modes hold scan_en constant, so the flow drops that setup
+  # check and keeps hold.
+  set_false_path -setup -from [get_ports scan_en] -to [get_clocks ring_clk]
 }
 
 # On-chip variation
