@@ -40,8 +40,8 @@ GDS_ALLOW_EMPTY='fake.*' klayout -zz \
   -rd in_def="$build/6_final.def" \
   -rd in_files="$platform/gds/asap7sc7p5t_28_L_220121a.gds $platform/gds/asap7sc7p5t_28_SL_220121a.gds $extra_gds" \
   -rd seal_file="" \
-  -rd out_file="$build/6_final.gds.part" \
+  -rd out_file="$build/6_final_part.gds" \
   -rd tech_file="$build/klayout.lyt" \
   -rd layer_map="" \
   -r "$FLOW_HOME/util/def2stream.py"
-mv "$build/6_final.gds.part" "$build/6_final.gds"
+mv "$build/6_final_part.gds" "$build/6_final.gds"
