@@ -1,4 +1,4 @@
-"""Picture of a placed level: cells colored by the unit that holds them, macros and partitions dark."""
+"""Picture of a placed or routed level, fill and taps left out: cells colored by the unit that holds them, macros and partitions dark."""
 import os
 import re
 import sys
@@ -44,6 +44,8 @@ other_layer, macro_layer = layers[-2], layers[-1]
 top.shapes(layout.layer(0, 0)).insert(db.DBox(die[0], die[1], die[2], die[3]))
 
 for name, master, x, y, orient in placed:
+    if master.startswith(("FILLER", "DECAP", "TAPCELL")):
+        continue
     if master not in sizes:
         sys.exit(f"no size for {master}")
     width, height = sizes[master]
