@@ -17,6 +17,7 @@ with the cases tracking, lone_stripe,      25 of 30        16 of 20     25 of 30
 band and faint added to existing runs
 with exact_fit after drift and scatter     26 of 30        16 of 20     28 of 30        20 of 20
 after hazards
+with two_banks after edges                 26 of 30        16 of 20     29 of 30        20 of 20
 =========================================  ==============  ===========  ==============  ===========
 
 The second row is from the run at commit 390071d (621 s at six threads,
@@ -33,10 +34,16 @@ have left ``signoff/pending``. ``--only lock,design,bench,coverage`` still
 passes at the top, with 100% of lines and branches and 30.9 s for all runs
 together.
 
-The two new cases
------------------
+The fourth row is from commit 19b7279 (883 s for the top and 435 s for the
+partition, at four threads on a loaded machine). ``two_banks`` caught
+partition 7, described below, as a hang. With it the runs took 36.0 s together
+in the top's ``--only lock,design,bench,coverage``, which still passes with
+100% of lines and branches.
 
-Before this row no tracked scan could see a wrong mask group, because every
+The new cases
+-------------
+
+Before these cases no tracked scan could see a wrong mask group, because every
 map in a tracked case repeats every 8 or 4 columns, so all groups of a mask row
 hold the same bits. Nor could a scan see a small error in one correlation sum,
 because the fits of those scans are far from any rounding step.
@@ -65,9 +72,19 @@ is lost (a record that the model does not have), and partition 23, where the
 mask groups of even map words hold the odd words' bits (the offset comes out
 3/16 instead of 2/16 in x).
 
-Each scan follows its run's own scan after a core reset. All twelve runs take
-27.4 s together in ``tb/run_bench.sh``, and each case adds 0.65 MB to
-``tests/cases``, which now holds 22 MB.
+``two_banks`` puts random contacts of banks 0 and 1 alone on seven pixels in
+ten, with tracking off and a flush, so that at the end of the scan only two bank
+queues hold records. It caught partition 7, which changes one term of the drain
+arbiter's round robin. After a grant to bank ``b`` the order becomes ``b + 1``,
+``b + 2``, ``b``, and bank ``b - 1`` is never offered. Bank 1 then keeps the
+drain while it has records, and bank 0, left alone, is never granted, so the
+flush never ends and the edges run stops on its watchdog. This is more than the
+free order of records, which the earlier analysis took it for.
+
+Each scan follows its run's own scan after a core reset. All twelve runs took
+27.4 s together in ``tb/run_bench.sh`` before ``two_banks`` and 33.3 s after it
+on a busier machine. Each case adds 0.65 MB to ``tests/cases``, which now holds
+23 MB.
 
 Survivors at the top
 --------------------
@@ -94,13 +111,5 @@ Eight survive. We worked each through by hand; none was proved by a tool.
 Survivors of the partition
 --------------------------
 
-* 28 holds bit 23 of a working sum at 0, which no tile sum reaches (sums are
-  below 2^20), so it looks equivalent.
-* 7 changes one term of the drain arbiter's round robin, so that after a grant
-  to bank ``b`` the order is ``b + 1``, ``b + 2``, ``b`` and bank ``b - 1`` is
-  never offered. The order of records is free, but this is more than an order.
-  When bank ``b - 1`` is the only bank with queued records, it is never
-  granted, and the drain and any flush wait for ever. The bench's maps put
-  contacts on all four banks, so the queues empty together. A map with contacts
-  on banks 0 and 1 alone would likely leave bank 0 waiting behind bank 1 in the
-  final flush. We have not written that case.
+One survives. 28 holds bit 23 of a working sum at 0, which no tile sum
+reaches (sums are below 2^20), so it looks equivalent.
