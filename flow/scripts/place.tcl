@@ -42,60 +42,9 @@ set tie_high [get_lib_pins */TIEHIx1_ASAP7_75t_L/H]
 repair_tie_fanout -separation 0 [lindex $tie_low 0]
 repair_tie_fanout -separation 0 [lindex $tie_high 0]
 
-# The step keeper takes all four stripes' pixel handshakes from the west
-# edge and must answer within the cycle, so it is fenced into the west margin
-# level with the middle channel, with the gates that form its inputs, rather
-# than left to the column 200 um east.
-if {$level eq "natron_vca"} {
-  set north [[$block findInst u_stripe1] getBBox]
-  set south [[$block findInst u_stripe2] getBBox]
-  set core [$block getCoreArea]
-  set halo [expr {round(0.5 * $dbu)}]
-  set region [odb::dbRegion_create $block step_keeper]
-  $region setRegionType INCLUSIVE
-  odb::dbBox_create $region [$core xMin] [expr {[$south yMax] - 30 * $dbu}] \
-    [expr {[$north xMin] - $halo}] [expr {[$north yMin] + 30 * $dbu}]
-  odb::dbBox_create $region [$core xMin] [expr {[$south yMax] + $halo}] \
-    [expr {[$north xMin] + 40 * $dbu}] [expr {[$north yMin] - $halo}]
-  set group [odb::dbGroup_create $region step_keeper]
-  set members 0
-  foreach inst [$block getInsts] {
-    if {[string match u_step_keeper/* [$inst getName]]} {
-      $group addInst $inst
-      incr members
-      foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net eq "NULL" || [$iterm getIoType] ne "INPUT" || [$net getSigType] ne "SIGNAL"} {
-          continue
-        }
-        foreach source [$net getITerms] {
-          set driver [$source getInst]
-          set master [$driver getMaster]
-          if {[$source getIoType] eq "OUTPUT" && ![string match u_step_keeper/* [$driver getName]]
-              && ![$master isBlock] && ![$master isSequential] && [$driver getGroup] eq "NULL"} {
-            $group addInst $driver
-            incr members
-          }
-        }
-      }
-    }
-  }
-  puts "Step keeper: $members cells fenced in the west margin"
-}
-
 # Global placement
 set_placement_padding -global -left 1 -right 1
 global_placement -density 0.60 -timing_driven -routability_driven
-
-# The detailed placer crashes on the step keeper's fence, so the fence guides
-# global placement only and its cells are legalized where they landed.
-if {$level eq "natron_vca"} {
-  foreach inst [$group getInsts] {
-    $group removeInst $inst
-  }
-  odb::dbGroup_destroy $group
-  odb::dbRegion_destroy $region
-}
 
 # The density cap guides global placement only; the detailed placer would take
 # it for a hard blockage. A hard blockage has a density of 0, and stays.
