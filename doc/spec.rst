@@ -172,7 +172,9 @@ Stripe data flow
    entry goes to the FIFO and is cleared in the same write. Entries that no
    pixel touches are read and cleared in bank cycles that pixels leave free.
    The drain record is ``{instance[4:0], contact[4:0], sum[17:0],
-   count[9:0]}`` on ``drn_``. The order of records is free.
+   count[9:0]}`` on ``drn_``. The order of records is free, but every bank
+   that holds entries of a finished row is offered to the drain in turn, so
+   no bank waits for ever behind the others.
 
 8. **Flush.** A flush finishes every open row, lets all accepted beats pass
    through, drains every entry and then reports the stripe idle. The next
