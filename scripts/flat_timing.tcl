@@ -156,7 +156,7 @@ proc session {tag mode} {
       continue
     }
     set net [get_nets -quiet -of_objects [get_pins $name]]
-    if {$net ne "" && [llength [get_pins -quiet -of_objects $net -filter "direction == input"]]} {
+    if {$net ni {"" NULL} && [llength [get_pins -quiet -of_objects $net -filter "direction == input"]]} {
       lappend bare $name
     }
   }
