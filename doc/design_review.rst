@@ -93,21 +93,24 @@ plusarg in ``designs/natron_vca.json``.
      - medium
      - Every path into bank select keeps 100 ps of setup slack; the column is
        registered to arrive with the contact ID.
-     - slack report of the bank-select paths at placement (``runs/``); open
-       until the routed run
+     - slack of the bank-select paths on the routed partition with extracted
+       parasitics: +148.4 ps at SS (``runs/stripe_route.rst``, flow
+       ``bd52297``)
    * - DR-11
      - (5,000 + 3,230) / (200 x 92) = 44.7%, not 46%.
      - low
      - Utilization is cell plus macro area over core area, and the outline
        comes from that formula.
-     - ``scripts/check_floorplan.py`` on the placed partition
+     - ``scripts/check_floorplan.tcl`` on the placed partition, and
+       ``scripts/check_layout.tcl`` on the routed one (``runs/stripe_route.rst``)
    * - DR-12
      - M7 straps over the whole die cross the PLL keep-out.
      - low
      - Straps stop at the keep-out, which carries routing blockages on M1 to
        M7.
-     - ``scripts/check_floorplan.py`` on the placed top; open until the routed
-       run
+     - ``scripts/check_floorplan.tcl`` on the placed top and
+       ``scripts/check_layout.tcl`` on the routed top, which looks for any
+       instance, wire or via in the keep-out (``runs/top_route.rst``)
    * - R2-1
      - The y grid has three rows. With the offset at 7/16 and the drift at
        9/16 the largest sum is at +1, whose outer neighbour is not measured.

@@ -65,3 +65,7 @@ They are left to an ECO on the routed database.
 The views for the top were written from the routed database with its
 parasitics, one corner per session. The clock pin's tree path is 263.6 ps at
 SS, 201.3 ps at TT and 165.7 ps at FF.
+
+The paths into the accumulator's bank select, which revision B lengthens,
+keep +148.4 ps of setup slack at SS on the routed database with its extracted
+parasitics (``slot_bank[7]``), against the 100 ps they must keep.
