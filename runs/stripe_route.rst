@@ -69,3 +69,10 @@ SS, 201.3 ps at TT and 165.7 ps at FF.
 The paths into the accumulator's bank select, which revision B lengthens,
 keep +148.4 ps of setup slack at SS on the routed database with its extracted
 parasitics (``slot_bank[7]``), against the 100 ps they must keep.
+
+A first hold ECO on the routed database (read the database, extract, repair
+hold with a 3 ps margin, legalize only the 46 new cells, remove the wires of
+their 92 nets, incremental global route, detailed route) was stopped: the
+detailed router took up every net again and stood at 358,542 violations at
+40% of its first pass. The hold misses above stay open until an ECO that
+keeps the other nets' guides works.
