@@ -380,6 +380,20 @@ synchronous reset into every enable so that a reset reaches gated registers.
 No chain ends on a synchronizer's first stage. Flops and clock buffers are
 LVT, and SLVT is used only where timing needs it, at most 28% of the cells.
 
+The chains of the routed netlists, as the scan shift simulation traces them
+(``tests/scan_shift/run.sh``):
+
+=================  ==================================  =======  ========
+chains             clock                               flops    output
+=================  ==================================  =======  ========
+0 to 15            ``clk``, four through each stripe   1,807    inverted
+16                 ``clk``                             1,010    upright
+17, 18             ``clk``                             1,011    inverted
+19                 ``ring_clk``                        847      inverted
+=================  ==================================  =======  ========
+
+Shift runs at 10 ns on both clocks, in phase, with ``scan_en`` high.
+
 Late changes
 ------------
 
