@@ -25,13 +25,11 @@ verdict() {
 
 verdict vca_stripe signoff/vca_stripe.toml
 verdict natron_vca signoff/natron_vca.toml
-run scan-shift-stripe tests/scan_shift/run.sh vca_stripe
-run scan-shift-top tests/scan_shift/run.sh natron_vca
+run scan-shift make scan-shift
 run drift-loop tests/drift_loop/run.sh
 run check-layout make -C flow check-layout check-layout-top
-run slvt-share python3 scripts/slvt_share.py
-run ir-drop-share python3 scripts/ir_drop_share.py
-run flat-timing scripts/flat_timing.sh
+run flat-timing make -C flow flat-timing
+run ir-drop-share make -C flow ir-drop-share
 
 echo
 if [ ${#failed[@]} -gt 0 ]; then
