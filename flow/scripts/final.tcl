@@ -5,7 +5,7 @@ read_db $build/5_2_route.odb
 set block [ord::get_db_block]
 prepare_design
 
-filler_placement {FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L}
+filler_placement {FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_SL FILLER_ASAP7_75t_SL}
 check_placement -verbose
 global_connect
 write_db $build/6_final.odb
