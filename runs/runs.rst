@@ -1,13 +1,15 @@
 Runs
 ====
 
-Every run below is placement only, timed at SS with ideal clocks, estimated
-wire parasitics, 5% OCV (10% on the SRAMs, whose views are typical only, so
-the figures are estimates) and 28/8 ps of uncertainty. WNS and TNS are the
-flow's own mode, in which scan_en is free; hold is at FF with ideal clocks,
-before any hold repair. Overflow is the global placer's density overflow and
-the total overflow of a global routing trial (``make -C flow congestion``).
-The DRC column counts ``check_placement`` violations, since nothing is routed.
+Every run is timed at SS for setup and FF for hold, with 5% OCV (10% on the
+SRAMs, whose views are typical only, so the figures are estimates) and 28/8 ps
+of uncertainty. Placed runs have ideal clocks and estimated parasitics, and
+their hold is before any repair; routed runs have the built tree and
+extracted parasitics. WNS and TNS are the flow's own mode, in which scan_en
+is free. Overflow is the global placer's density overflow and the total
+overflow of global routing. DRC counts ``check_placement`` violations at
+placement and the router's violations once routed. The top's figures rest on
+the partition's timing views.
 
 ===============================  ==========  ========  =======  ========  =================  ====  ===================
 run                              stage       WNS (ps)  TNS      hold      overflow           DRC   area (um2)
@@ -19,8 +21,12 @@ stripe, RTL aec2f53              placed      +4.9      0        -5.6      0.099 
                                                                                                    18,187 core
 top, RTL aec2f53                 placed      +1.9      0        -7.8      0.098 GPL, 0 GRT   0     80,280 with the
                                                                                                    four partitions
+stripe, flow bd52297             routed      +37.7     0        -3.3      0 GRT              0     8,878, 48.8% of
+                                                                                                   18,187 core
+top, flow 3277241                routed      -1.9      -1.9     -3.9      0 GRT              0     80,471 with the
+                                                                                                   four partitions
 ===============================  ==========  ========  =======  ========  =================  ====  ===================
 
-The records of these runs are ``stripe_placement.rst`` and
-``top_placement.rst``. Both levels pass ``scripts/check_floorplan.tcl`` and
+The records of these runs are ``stripe_placement.rst``,
+``top_placement.rst``, ``stripe_route.rst`` and ``top_route.rst``. Both levels pass ``scripts/check_floorplan.tcl`` and
 give SIGNOFF PARTIAL, with nothing failing, in the early sign-off run.
