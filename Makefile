@@ -48,7 +48,7 @@ synth:
 	$(MAKE) -C flow synth NUM_CORES=$(NUM_CORES)
 
 place:
-	$(MAKE) -C flow all NUM_CORES=$(NUM_CORES)
+	$(MAKE) -C flow ci-place NUM_CORES=$(NUM_CORES)
 
 check-floorplan:
 	$(MAKE) -C flow check-floorplan NUM_CORES=$(NUM_CORES)
