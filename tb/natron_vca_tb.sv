@@ -859,6 +859,9 @@ module natron_vca_tb;
     int ring_cycles;
     core_cycles = minimum_length ? 4 : 16;
     ring_cycles = minimum_length ? 4 : 6;
+    // Gate-level runs start from random register states, in which the
+    // design's own assertions mean nothing until the reset has acted.
+    $assertoff;
     rst_n = 0;
     ring_rst_n = 0;
     reset_fall_cycle = 0;
@@ -874,6 +877,7 @@ module natron_vca_tb;
     join
     forget_settings();
     wait_core_ready("power-on");
+    $asserton;
   endtask
 
   task automatic ring_reset_release(input int cycles);
