@@ -55,19 +55,6 @@ check_placement -verbose
 global_connect
 
 estimate_parasitics -placement
-set report $build/4_cts.rpt
-set channel [open $report w]
-puts $channel "cells [llength [get_cells *]]"
-close $channel
-report_design_area >> $report
-report_worst_slack -max -digits 1 >> $report
-report_tns -max -digits 1 >> $report
-report_worst_slack -min -digits 1 >> $report
-report_tns -min -digits 1 >> $report
-report_clock_skew >> $report
-report_checks -path_delay max -group_path_count 10 -format end >> $report
-report_checks -path_delay max -fields {fanout cap slew} -digits 1 >> $report
-report_checks -path_delay min -format end -group_path_count 10 >> $report
-report_checks -path_delay min -fields {fanout cap slew} -digits 1 >> $report
+write_stage_report $build/4_cts.rpt
 
 write_db $build/4_cts.odb

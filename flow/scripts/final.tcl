@@ -33,19 +33,5 @@ foreach mode {func shift} {
   set ::sdc_mode $mode
   read_sdc constraints/$level.sdc
   set_propagated_clock [all_clocks]
-  set report $build/6_final_$mode.rpt
-  set channel [open $report w]
-  puts $channel "mode $mode, cells [llength [get_cells *]]"
-  close $channel
-  report_design_area >> $report
-  report_worst_slack -max -digits 1 >> $report
-  report_tns -max -digits 1 >> $report
-  report_worst_slack -min -digits 1 >> $report
-  report_tns -min -digits 1 >> $report
-  report_clock_skew >> $report
-  report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
-  report_checks -path_delay max -group_path_count 10 -format end >> $report
-  report_checks -path_delay max -fields {fanout cap slew} -digits 1 >> $report
-  report_checks -path_delay min -format end -group_path_count 10 >> $report
-  report_checks -path_delay min -fields {fanout cap slew} -digits 1 >> $report
+  write_stage_report $build/6_final_$mode.rpt "mode $mode, "
 }

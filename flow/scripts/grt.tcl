@@ -71,17 +71,5 @@ global_route -end_incremental -congestion_report_file $build/5_1_congestion_timi
 global_connect
 
 estimate_parasitics -global_routing
-set report $build/5_1_grt.rpt
-set channel [open $report w]
-puts $channel "cells [llength [get_cells *]]"
-close $channel
-report_design_area >> $report
-report_worst_slack -max -digits 1 >> $report
-report_tns -max -digits 1 >> $report
-report_worst_slack -min -digits 1 >> $report
-report_tns -min -digits 1 >> $report
-report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
-report_checks -path_delay max -group_path_count 10 -format end >> $report
-report_checks -path_delay max -fields {fanout cap slew} -digits 1 >> $report
-report_checks -path_delay min -format end -group_path_count 10 >> $report
+write_stage_report $build/5_1_grt.rpt
 write_db $build/5_1_grt.odb

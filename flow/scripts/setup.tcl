@@ -59,3 +59,21 @@ proc prepare_design {} {
   set_routing_layers -signal M2-$::top_layer($::level) -clock M4-$::top_layer($::level)
   source $::platform/setRC.tcl
 }
+
+# Timing summary of a stage: cells, area, slack, skew, electrical misses, paths
+proc write_stage_report {report {title ""}} {
+  set channel [open $report w]
+  puts $channel "${title}cells [llength [get_cells *]]"
+  close $channel
+  report_design_area >> $report
+  report_worst_slack -max -digits 1 >> $report
+  report_tns -max -digits 1 >> $report
+  report_worst_slack -min -digits 1 >> $report
+  report_tns -min -digits 1 >> $report
+  report_clock_skew >> $report
+  report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
+  report_checks -path_delay max -group_path_count 10 -format end >> $report
+  report_checks -path_delay max -fields {fanout cap slew} -digits 1 >> $report
+  report_checks -path_delay min -format end -group_path_count 10 >> $report
+  report_checks -path_delay min -fields {fanout cap slew} -digits 1 >> $report
+}
