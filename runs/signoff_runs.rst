@@ -1,0 +1,83 @@
+First full sign-off runs
+========================
+
+Both levels were run in full, modes ``func`` and ``shift`` at SS, TT and FF,
+with power and IR drop at the specified macro powers: the partition with
+``signoff run signoff/vca_stripe.toml -j 6`` on its routed database (flow
+``bd52297``, 35 minutes), then the top with ``signoff run
+signoff/natron_vca.toml -j 10 --record`` on the top's routed database (flow
+``3277241``, about an hour, with DRC done last at 54 minutes). Every miss below is listed in
+``signoff/pending`` with its cause.
+
+Partition
+---------
+
+::
+
+  FAIL  slack        30 of 36 items passed, 1105 s
+          fail hold/func/SS: -0.001034 ns (at least 0), u_correlator/u_masks/shadow[99]$_DFFE_PP_/QN to u_correlator/u_masks/active[103]$_DFF_P_/SI; 2 of 15250 endpoints miss, by 0.001978 ns in all
+          fail hold/func/TT: -0.000266 ns (at least 0), u_correlator/u_masks/shadow[99]$_DFFE_PP_/QN to u_correlator/u_masks/active[103]$_DFF_P_/SI; 2 of 15250 endpoints miss, by 0.00048 ns in all
+          fail hold/func/FF: -0.002189 ns (at least 0), cfg_map_data[27] to cfg_map_data_q[27]$_DFF_P_/D; 6 of 15250 endpoints miss, by 0.006364 ns in all
+          fail hold/shift/SS: -0.001034 ns (at least 0), u_correlator/u_masks/shadow[99]$_DFFE_PP_/QN to u_correlator/u_masks/active[103]$_DFF_P_/SI; 2 of 15250 endpoints miss, by 0.001978 ns in all
+          fail hold/shift/TT: -0.000266 ns (at least 0), u_correlator/u_masks/shadow[99]$_DFFE_PP_/QN to u_correlator/u_masks/active[103]$_DFF_P_/SI; 2 of 15250 endpoints miss, by 0.00048 ns in all
+          fail hold/shift/FF: -0.002189 ns (at least 0), cfg_map_data[27] to cfg_map_data_q[27]$_DFF_P_/D; 6 of 15250 endpoints miss, by 0.006364 ns in all
+  FAIL  clocks       8 of 10 items passed, 1495 s
+          fail slew/func/TT: 77.898 ps (at most 60), u_accumulator/g_bank[2].u_bank/forward_word[45]$_DFFE_PP_/CLK; 26 of 7228 pins over
+          fail slew/shift/TT: 77.898 ps (at most 60), u_accumulator/g_bank[2].u_bank/forward_word[45]$_DFFE_PP_/CLK; 26 of 7228 pins over
+  FAIL  rtl          4 of 6 items passed, 1835 s
+          fail registers: 830 of 7225 registers' next states differ from the RTL: u_accumulator.decide_beat[0], u_accumulator.decide_beat[10], u_accumulator.decide_beat[11], u_accumulator.decide_beat[12], u_accumulator.dec
+          fail macros: 20 of 820 macro inputs differ from the RTL: u_row_buffers.u_odd.u_macro/ce_in, u_row_buffers.u_even.u_macro/ce_in, u_map_fetch.u_map_odd.u_macro/addr_in[0], u_map_fetch.u_map_odd.u_macro/addr_in[1], 
+  ERROR record       0 of 1 items passed, 0 s
+  SIGNOFF FAIL vca_stripe (not signed off): 24 passed; failed: rtl, slack, clocks, record; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+
+Its figures include setup +38.9 ps at SS, hold -2.2 ps at FF, a clock
+latency of 275 ps at SS with 50 ps of skew, 54.0 mW, an IR drop of 0.74%, and
+no DRC marker beyond the classes that stock blocks break (14,429 markers in 15
+such rules, on 42 of 210 windows).
+
+Top
+---
+
+::
+
+  FAIL  electrical   11 of 13 items passed, 718 s
+          fail slew/func/SS: 19 pins over; worst u_step_keeper/_292_/Y 0.4193 ns (at most 0.32), place2379/Y 0.4043 ns (at most 0.32)
+          fail slew/shift/SS: 19 pins over; worst u_step_keeper/_292_/Y 0.4193 ns (at most 0.32), place2379/Y 0.4043 ns (at most 0.32)
+  FAIL  gatesim      0 of 24 items passed, 726 s
+          fail synth/test=workload: fails from seed1, seed2, seed3, ones: %Error: vca_acc_bank.sv:193: Assertion failed in natron_vca_tb.dut.u_u_stripe0.u_accumulator.g_bank[0].u_bank: 'assert' failed.; see /var/cache/natr
+          fail synth/test=dense: fails from seed1, seed2, seed3, ones: %Error: vca_acc_bank.sv:193: Assertion failed in natron_vca_tb.dut.u_u_stripe0.u_accumulator.g_bank[0].u_bank: 'assert' failed.; see /var/cache/natron-
+          fail synth/test=drift,seed=3: fails from seed1, seed2, seed3, ones: %Error: vca_acc_bank.sv:193: Assertion failed in natron_vca_tb.dut.u_u_stripe0.u_accumulator.g_bank[0].u_bank: 'assert' failed.; see /var/cache/
+          fail synth/test=edges: fails from seed1, seed2, seed3, ones: %Error: vca_acc_bank.sv:193: Assertion failed in natron_vca_tb.dut.u_u_stripe0.u_accumulator.g_bank[0].u_bank: 'assert' failed.; see /var/cache/natron-
+          fail synth/test=edges,case=edges_neg,seed=4: fails from seed1, seed2, seed3, ones: %Error: vca_acc_bank.sv:193: Assertion failed in natron_vca_tb.dut.u_u_stripe0.u_accumulator.g_bank[0].u_bank: 'assert' failed.; 
+          fail synth/test=hazards,seed=5: fails from seed1, seed2, seed3, ones: %Error: vca_acc_bank.sv:193: Assertion failed in natron_vca_tb.dut.u_u_stripe0.u_accumulator.g_bank[0].u_bank: 'assert' failed.; see /var/cach
+          fail synth/test=classes,seed=7: fails from seed1, seed2, seed3, ones: %Error: vca_acc_bank.sv:193: Assertion failed in natron_vca_tb.dut.u_u_stripe0.u_accumulator.g_bank[0].u_bank: 'assert' failed.; see /var/cach
+          fail synth/test=flush,seed=11: fails from seed1, seed2, seed3, ones: %Error: vca_acc_bank.sv:193: Assertion failed in natron_vca_tb.dut.u_u_stripe0.u_accumulator.g_bank[0].u_bank: 'assert' failed.; see /var/cache
+          fail synth/test=rowstep,seed=13: fails from seed1, seed2, seed3, ones: %Error: vca_acc_bank.sv:193: Assertion failed in natron_vca_tb.dut.u_u_stripe0.u_accumulator.g_bank[0].u_bank: 'assert' failed.; see /var/cac
+          fail synth/test=markers,seed=17: fails from seed1, seed2, seed3, ones: %Error: vca_acc_bank.sv:193: Assertion failed in natron_vca_tb.dut.u_u_stripe0.u_accumulator.g_bank[0].u_bank: 'assert' failed.; see /var/cac
+          fail synth/test=restart,seed=19: fails from seed1, seed2, seed3, ones: %Error: vca_acc_bank.sv:193: Assertion failed in natron_vca_tb.dut.u_u_stripe0.u_accumulator.g_bank[0].u_bank: 'assert' failed.; see /var/cac
+          fail synth/test=resets,seed=23,ring_phase_ns=5.731,verilator+rand+reset+2,verilator+seed+23: fails from seed1, seed2, seed3, ones: %Error: vca_acc_bank.sv:193: Assertion failed in natron_vca_tb.dut.u_u_stripe0.u_
+  FAIL  slack        29 of 36 items passed, 739 s
+          fail setup/func/SS: -0.003079 ns (at least 0), pix0_valid to u_stripe0/pix_valid; 1 of 8500 endpoints miss, by 0.003079 ns in all
+          fail hold/func/SS: -0.003889 ns (at least 0), u_step_keeper/lead[1][0]$_DFFE_PP_/QN to u_drift_tracker/g_set[2].tile_q[3]$_DFF_P_/SI; 1 of 8490 endpoints miss, by 0.003889 ns in all
+          fail hold/func/TT: -0.000917 ns (at least 0), u_step_keeper/lead[1][0]$_DFFE_PP_/QN to u_drift_tracker/g_set[2].tile_q[3]$_DFF_P_/SI; 1 of 8490 endpoints miss, by 0.000917 ns in all
+          fail hold/func/FF: -0.003877 ns (at least 0), u_step_keeper/lead[1][0]$_DFFE_PP_/QN to u_drift_tracker/g_set[2].tile_q[3]$_DFF_P_/SI; 5 of 8490 endpoints miss, by 0.008179 ns in all
+          fail hold/shift/SS: -0.003889 ns (at least 0), u_step_keeper/lead[1][0]$_DFFE_PP_/QN to u_drift_tracker/g_set[2].tile_q[3]$_DFF_P_/SI; 1 of 8490 endpoints miss, by 0.003889 ns in all
+          fail hold/shift/TT: -0.000917 ns (at least 0), u_step_keeper/lead[1][0]$_DFFE_PP_/QN to u_drift_tracker/g_set[2].tile_q[3]$_DFF_P_/SI; 1 of 8490 endpoints miss, by 0.000917 ns in all
+          fail hold/shift/FF: -0.003877 ns (at least 0), u_step_keeper/lead[1][0]$_DFFE_PP_/QN to u_drift_tracker/g_set[2].tile_q[3]$_DFF_P_/SI; 5 of 8490 endpoints miss, by 0.008179 ns in all
+  FAIL  macros       14 of 15 items passed, 845 s
+          fail lef/vca_stripe: 8 differences from the LEF that the layout was made with: the obstructions on LVTN, the obstructions on LVTP, the obstructions on M1, the obstructions on M2, the obstructions on M3 and 3 more
+  FAIL  clocks       14 of 16 items passed, 859 s
+          fail slew/func/TT: 70.7 ps (at most 60), u_cand_buffer.write_pointer[1]$_SDFF_PN0_/CLK; 9 of 3879 pins over
+          fail slew/shift/TT: 70.7 ps (at most 60), u_cand_buffer.write_pointer[1]$_SDFF_PN0_/CLK; 9 of 3879 pins over
+  FAIL  levels       0 of 1 items passed, 0 s
+          fail vca_stripe: build/signoff/vca_stripe/report.json says FAIL
+  SIGNOFF FAIL natron_vca (not signed off): 23 passed; failed: gatesim, macros, slack, clocks, electrical, levels; not applicable: frozen, antenna, rebuilt, faults, record
+
+Its figures include setup -3.1 ps, hold -3.9 ps, 235.2 mW with each
+partition at the 54 mW of its own run, and an IR drop of 1.82%. The gatesim
+failure came from the bench, which let the design's assertions judge the
+random start state of a gate-level run; after the fix in ``d9a5e7e``,
+``signoff run signoff/natron_vca.toml --only gatesim -j 4`` passed all 24
+runs. The ``levels`` check fails because the partition's own run is not PASS.
+The partition and top drops add to 2.52% on VDD and 2.56% on VSS against the
+3% of each rail (``make -C flow ir-drop-share``).
