@@ -56,6 +56,8 @@ nearest their planned counts, and both are still above them
 
 ## Sign-off runs
 
+The runs and their failing items are in `runs/signoff_runs.rst`.
+
 | level | verdict | failed checks | run |
 |---|---|---|---|
 | `vca_stripe` | SIGNOFF FAIL, 24 passed | slack (hold), clocks (slew), rtl, record | full run on flow `bd52297`, bench before `d9a5e7e` |

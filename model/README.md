@@ -47,6 +47,10 @@ enables all four stripes with the same number of beats and ends with
 | flush | 64 | (511, 200) | flush after the last beat, both open cell rows drained |
 | rowstep | 192 | tracked from (0, -16), `drift_k` 0 | y offset in use drops from 0 to -2 px at line 129, so map line 127 (cell row 1) follows map line 128 (cell row 2) and is still accumulated into row 1 |
 
+The cases `tracking`, `lone_stripe`, `band`, `faint`, `exact_fit`, `scatter` and
+`two_banks` were added for mutants the first bench missed. They are described
+where `model/gen_cases.py` builds them and in `runs/mutants.rst`.
+
 `edges`, `edges_neg` and `flush` set the flush flag. In the other cases only the
 rows finished during the scan come out, so the newest cell row (and the one
 before it when the scan ends within 8 lines of a row start) stays in the banks.
