@@ -30,6 +30,12 @@ Partition
   ERROR record       0 of 1 items passed, 0 s
   SIGNOFF FAIL vca_stripe (not signed off): 24 passed; failed: rtl, slack, clocks, record; not applicable: frozen, antenna, rebuilt, levels, goals, faults
 
+A second full run with ``--record``, on the same database and the bench of
+``d9a5e7e`` (about 40 minutes at five threads), gave the same items, wrote the
+partition's figures to ``runs/signoff.csv``, and failed only on the pending
+row for the record, which was then removed. Its failing items are all listed
+in ``signoff/pending``.
+
 Its figures include setup +38.9 ps at SS, hold -2.2 ps at FF, a clock
 latency of 275 ps at SS with 50 ps of skew, 54.0 mW, an IR drop of 0.74%, and
 no DRC marker beyond the classes that stock blocks break (14,429 markers in 15
