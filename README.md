@@ -84,7 +84,7 @@ Open, each listed in `signoff/pending` with its figure: hold misses of a few
 picoseconds at both levels and the top's last setup miss, which need an ECO
 on the routed databases (a first one was stopped, `runs/stripe_route.rst`);
 clock-pin slew at the leaves; the `rtl` proof, which finds no partner for the
-state registers that synthesis recoded; the sign-off record; the two ECO
+state registers that synthesis recoded; the two ECO
 revisions B and C. `make signoff` has not yet been run from a clean
 checkout: the levels above were built stage by stage with the same scripts,
 the top on the partition's views of global route for its placement.
