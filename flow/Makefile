@@ -38,7 +38,8 @@ endef
 
 SYNTH_INPUTS = flow/common.mk flow/$(1)/config.mk flow/scripts/synth_keep_state.tcl $(wildcard $(ROOT)/flow/$(1)/*.tcl) constraints/$(1).sdc \
   $(subst $(ROOT)/,,$(RTL_COMMON) $(RTL_MODELS) $(RTL_STRIPE) $(if $(filter natron_vca,$(1)),$(RTL_TOP)))
-STAGE_INPUTS = flow/scripts/setup.tcl flow/scripts/$(1).tcl $(if $(3),constraints/$(2).sdc)
+STAGE_INPUTS = flow/scripts/setup.tcl flow/scripts/$(1).tcl $(if $(3),constraints/$(2).sdc) \
+  $(patsubst $(ROOT)/%,%,$(wildcard $(ROOT)/flow/$(2)/hooks/$(1).tcl))
 
 $(BUILD)/%/stamps/synth.sha: FORCE
 	$(call stamp,$(subst $(ROOT)/,,$(call SYNTH_INPUTS,$*)))
@@ -56,6 +57,8 @@ $(BUILD)/%/stamps/grt.sha: FORCE
 	$(call stamp,$(call STAGE_INPUTS,grt,$*,sdc))
 $(BUILD)/%/stamps/drt.sha: FORCE
 	$(call stamp,$(call STAGE_INPUTS,drt,$*))
+$(BUILD)/%/stamps/eco.sha: FORCE
+	$(call stamp,$(call STAGE_INPUTS,eco,$*,sdc) flow/scripts/eco_edits.tcl flow/scripts/eco_procs.tcl)
 $(BUILD)/%/stamps/final.sha: FORCE
 	$(call stamp,$(call STAGE_INPUTS,final,$*,sdc))
 $(BUILD)/%/stamps/gds.sha: FORCE
@@ -93,7 +96,7 @@ $(BUILD)/%/2_2_pdn.odb: $(BUILD)/%/2_1_floorplan.odb $(BUILD)/%/stamps/pdn.sha
 $(BUILD)/%/3_place.odb: $(BUILD)/%/2_2_pdn.odb $(BUILD)/%/stamps/place.sha
 	$(call run_stage,$*,place)
 
-# Clock tree, global and detailed routing, fill and the final files
+# Clock tree, global and detailed routing
 $(BUILD)/%/4_1_tree.odb: $(BUILD)/%/3_place.odb $(BUILD)/%/stamps/cts.sha
 	$(call run_stage,$*,cts)
 
@@ -106,7 +109,16 @@ $(BUILD)/%/5_1_grt.odb: $(BUILD)/%/4_cts.odb $(BUILD)/%/stamps/grt.sha
 $(BUILD)/%/5_2_route.odb: $(BUILD)/%/5_1_grt.odb $(BUILD)/%/stamps/drt.sha
 	$(call run_stage,$*,drt)
 
-$(BUILD)/%/6_final.odb: $(BUILD)/%/5_2_route.odb $(BUILD)/%/stamps/final.sha
+# Timing ECO on the routed database, then fill and the final files. The
+# edits are chosen on extracted parasitics, and extraction encodes every wire
+# anew, so a second session applies them to the database as routed.
+$(BUILD)/%/5_3_eco_edits.tcl: $(BUILD)/%/5_2_route.odb $(BUILD)/%/stamps/eco.sha
+	$(call run_stage,$*,eco_edits)
+
+$(BUILD)/%/5_3_eco.odb: $(BUILD)/%/5_3_eco_edits.tcl
+	$(call run_stage,$*,eco)
+
+$(BUILD)/%/6_final.odb: $(BUILD)/%/5_3_eco.odb $(BUILD)/%/stamps/final.sha
 	$(call run_stage,$*,final)
 
 $(BUILD)/%/6_final.v $(BUILD)/%/6_final.def $(BUILD)/%/6_final.spef: $(BUILD)/%/6_final.odb
@@ -151,7 +163,8 @@ $(STRIPE)/vca_stripe.lef: $(STRIPE)/vca_stripe_slow.lib
 $(TOP)/2_1_floorplan.odb: $(STRIPE_VIEWS)
 
 .PRECIOUS: $(BUILD)/%/1_synth.v $(BUILD)/%/2_1_floorplan.odb $(BUILD)/%/2_2_pdn.odb $(BUILD)/%/3_place.odb \
-  $(BUILD)/%/4_1_tree.odb $(BUILD)/%/4_cts.odb $(BUILD)/%/5_1_grt.odb $(BUILD)/%/5_2_route.odb $(BUILD)/%/6_final.odb
+  $(BUILD)/%/4_1_tree.odb $(BUILD)/%/4_cts.odb $(BUILD)/%/5_1_grt.odb $(BUILD)/%/5_2_route.odb $(BUILD)/%/5_3_eco_edits.tcl \
+  $(BUILD)/%/5_3_eco.odb $(BUILD)/%/6_final.odb
 
 # Stamps are kept, so that the next run compares against them
 .NOTINTERMEDIATE:

@@ -1,7 +1,7 @@
 # Fill, final database, netlist and DEF, extraction and timing at both corners
 source [file join [file dirname [info script]] setup.tcl]
 
-read_db $build/5_2_route.odb
+read_db $build/5_3_eco.odb
 set block [ord::get_db_block]
 prepare_design
 

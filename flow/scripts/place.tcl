@@ -200,6 +200,12 @@ if {[llength $unassigned]} {
 
 write_db $build/3_1_global.odb
 
+# The level's own placement step, if it has one (flow/LEVEL/hooks/place.tcl)
+set place_hook flow/$level/hooks/place.tcl
+if {[file exists $place_hook]} {
+  source $place_hook
+}
+
 # Port buffers and electrical repair
 estimate_parasitics -placement
 buffer_ports -inputs -outputs

@@ -1,0 +1,101 @@
+# Placement step of the top, sourced by flow/scripts/place.tcl after global
+# placement and before port buffering and repair.
+#
+# Pixel-side nets across the partition stack. pixN_valid and the
+# partitions' pix_ready leave from the west edge and feed the step keeper in
+# the east column. Only the channels between the partitions carry horizontal
+# wires (the partitions block M1 to M6), but the resizer buffers on the
+# straight line over the stack, and its buffers land at the stack's edges with
+# a span of some 200 um left between them (runs/top_rebuild.rst). Each such
+# net gets a chain along the nearest channel toward the die's middle: one
+# buffer in the west margin at the channel's height, three in the channel
+# about 52 um apart and one in the gap east of the stack. Global placement's
+# own buffers on these nets go first. Repair may still size the chain's cells
+# or take one out; its own buffers then sit on a line between two chain cells,
+# which runs inside the channel.
+set chain_cell BUFx6f_ASAP7_75t_L
+set stack_box [[$block findInst u_stripe0] getBBox]
+set partition_width [expr {([$stack_box xMax] - [$stack_box xMin]) / $dbu}]
+set core_box [$block getCoreArea]
+set west_x [expr {([$core_box xMin] / $dbu + [lindex [[$block findInst u_stripe0] getLocation] 0] / $dbu) / 2.0}]
+# channel centre between u_stripeA (north) and u_stripeB (south)
+proc channel_y {north south} {
+  set block [ord::get_db_block]
+  set top [[[$block findInst u_stripe$south] getBBox] yMax]
+  set bottom [[[$block findInst u_stripe$north] getBBox] yMin]
+  return [expr {($top + $bottom) / 2.0 / [[ord::get_db_tech] getDbUnitsPerMicron]}]
+}
+set channel_of [dict create 0 [channel_y 0 1] 1 [channel_y 1 2] 2 [channel_y 1 2] 3 [channel_y 2 3]]
+set stack_x [expr {[lindex [[$block findInst u_stripe0] getLocation] 0] / $dbu}]
+set chain_xs [list $west_x]
+foreach step {1 2 3} {
+  lappend chain_xs [expr {$stack_x + $step * $partition_width / 4.0}]
+}
+lappend chain_xs [expr {$stack_x + $partition_width + 2.5}]
+
+proc is_plain_buffer {inst} {
+  return [regexp {^BUF} [[$inst getMaster] getName]]
+}
+# the root net of each crossing path, and the buffers that placement hung on it
+set chain_roots {}
+foreach index {0 1 2 3} {
+  lappend chain_roots $index [[$block findBTerm pix${index}_valid] getNet]
+  lappend chain_roots $index [[[$block findInst u_stripe$index] findITerm pix_ready] getNet]
+}
+set placed_buffers {}
+foreach {index net} $chain_roots {
+  set pending [list $net]
+  while {[llength $pending]} {
+    set pending [lassign $pending current]
+    foreach iterm [$current getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isInputSignal] && ![[$inst getMaster] isBlock] && [is_plain_buffer $inst]} {
+        lappend placed_buffers [$inst getName]
+        lappend pending [[$inst findITerm Y] getNet]
+      }
+    }
+  }
+}
+puts "Channel chains: [llength $placed_buffers] placement buffers removed first"
+if {[llength $placed_buffers]} {
+  # remove_buffers with a name that matches nothing strips every buffer
+  set found [get_cells $placed_buffers]
+  if {[llength $found] != [llength $placed_buffers]} {
+    error "Channel chains: [llength $placed_buffers] buffers named, [llength $found] found"
+  }
+  remove_buffers {*}$placed_buffers
+}
+set chain_count 0
+foreach index {0 1 2 3} {
+  foreach root [list [[$block findBTerm pix${index}_valid] getNet] [[[$block findInst u_stripe$index] findITerm pix_ready] getNet]] {
+    set loads {}
+    foreach iterm [$root getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isInputSignal] && ![[$inst getMaster] isBlock]} {
+        lappend loads "[$inst getName]/[[$iterm getMTerm] getName]"
+      }
+    }
+    if {![llength $loads]} {
+      error "Channel chains: net [$root getName] has no load in the column"
+    }
+    set net_name [$root getName]
+    set step 0
+    foreach x $chain_xs {
+      set name chan_${index}_[incr chain_count]
+      insert_buffer -buffer_cell $chain_cell -net [get_nets $net_name] -load_pins [get_pins $loads] \
+        -location [list $x [dict get $channel_of $index]] -buffer_name $name -net_name ${name}_net
+      # insert_buffer numbers the names that it is given: the new buffer is
+      # found as the driver of the loads, and named as we want
+      lassign [driver_of [[$block findITerm [lindex $loads 0]] getNet]] kind driver
+      if {$kind ne "pin" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+        error "Channel chains: no new buffer drives [lindex $loads 0]"
+      }
+      set buffer [$driver getInst]
+      $buffer rename $name
+      set net_name [[$driver getNet] getName]
+      lappend channel_chain_cells $name
+      incr step
+    }
+    puts [format "Channel chains: %s, %d loads, %d buffers at y %.2f" [$root getName] [llength $loads] $step [dict get $channel_of $index]]
+  }
+}
