@@ -4,16 +4,23 @@ NUM_CORES ?= 8
 
 .PHONY: all handoff signoff
 
-# both levels to GDS, with the hand-off views (GDS, LEF, Liberty, netlist,
-# SPEF, SDC) in build/vca_stripe and build/natron_vca
-all: handoff
-
-handoff:
+# both levels to GDS
+all:
 	$(MAKE) -C flow all NUM_CORES=$(NUM_CORES)
+
+# views for chip integration (GDS, LEF, Liberty, netlist, SPEF, SDC of each
+# mode and a manifest) of the base and both revisions at both levels, in
+# build/handoff/REVISION/LEVEL. handoff-vca_stripe and handoff-natron_vca make
+# the base's alone.
+handoff:
+	$(MAKE) -C flow handoff NUM_CORES=$(NUM_CORES)
+
+handoff-%:
+	$(MAKE) -C flow $@ NUM_CORES=$(NUM_CORES)
 
 # every level from its RTL to GDS, then signoff and the project's own checks.
 # Each step runs even when an earlier one fails, and the target fails at the end.
-signoff: handoff
+signoff: all
 	scripts/signoff_all.sh
 
 .PHONY: ci test model cases bench xcheck unit synth place check-floorplan early signoff-function scan-shift

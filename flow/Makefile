@@ -202,3 +202,6 @@ clock-report: $(STRIPE)/6_final.odb $(STRIPE)/6_final.spef $(TOP)/6_final.odb $(
 	    cat $(BUILD)/$$level/clock_report_$$corner.txt; \
 	  done; \
 	done
+
+# Hand-off views of every revision and level
+include handoff.mk
