@@ -115,8 +115,15 @@ $(BUILD)/%/5_2_route.odb: $(BUILD)/%/5_1_grt.odb $(BUILD)/%/stamps/drt.sha
 $(BUILD)/%/5_3_eco_edits.tcl: $(BUILD)/%/5_2_route.odb $(BUILD)/%/stamps/eco.sha
 	$(call run_stage,$*,eco_edits)
 
+# A pin that an edit leaves without access point stops the router, and its
+# net is taken up again by a second session (eco_procs.tcl, reroute_nets).
+ECO_RUN = cd $(ROOT) && LEVEL=$* BUILD_ROOT=$(BUILD) PLATFORM_DIR=$(PLATFORM_DIR) NUM_CORES=$(NUM_CORES) \
+  $(OPENROAD) flow/scripts/eco.tcl > $(@D)/5_3_eco.log 2>&1
 $(BUILD)/%/5_3_eco.odb: $(BUILD)/%/5_3_eco_edits.tcl
-	$(call run_stage,$*,eco)
+	rm -f $(@D)/5_3_eco_access.txt $(@D)/5_3_eco_first.log
+	$(ECO_RUN) || { test -s $(@D)/5_3_eco_access.txt && mv $(@D)/5_3_eco.log $(@D)/5_3_eco_first.log && $(ECO_RUN); } \
+	  || (tail -20 $(@D)/5_3_eco.log; exit 1)
+	! grep -E '^\[WARNING STA-[0-9]+\] .*(not found|no valid objects)' $(@D)/5_3_eco.log
 
 $(BUILD)/%/6_final.odb: $(BUILD)/%/5_3_eco.odb $(BUILD)/%/stamps/final.sha
 	$(call run_stage,$*,final)
@@ -203,5 +210,6 @@ clock-report: $(STRIPE)/6_final.odb $(STRIPE)/6_final.spef $(TOP)/6_final.odb $(
 	  done; \
 	done
 
-# Hand-off views of every revision and level
+# ECO revisions, and the hand-off views of every revision and level
+include revisions.mk
 include handoff.mk

@@ -1,6 +1,14 @@
 --- a/tb/natron_vca_tb.sv
 +++ b/tb/natron_vca_tb.sv
-@@ -221,6 +221,7 @@
+@@ -209,6 +209,7 @@
+   string       test_name = "workload";
+   string       case_name = "";
+   string       case_dir = "";
++  string       case_root = "";
+   logic [31:0] info [0:15];
+   logic [43:0] writes [0:MAX_WRITES-1];
+   logic [31:0] expect_ofs [0:1023];
+@@ -221,6 +222,7 @@
    int case_offsets = 0;
    int case_flags = 0;
    int case_scan_writes = 0;
@@ -8,7 +16,20 @@
  
    // settings as software wrote them
    logic [31:0] ctrl_value = '0;
-@@ -574,8 +575,10 @@
+@@ -562,7 +564,11 @@
+ 
+   task automatic load_case(input string name);
+     case_name = name;
+-    case_dir = {"tests/cases/", name};
++    // The cases of a patched copy lie in its own tree, which +cases= names.
++    if (!$value$plusargs("cases=%s", case_root)) begin
++      case_root = "tests/cases/";
++    end
++    case_dir = {case_root, name};
+     for (int i = 0; i < 16; i++) begin
+       info[i] = '0;
+     end
+@@ -574,8 +580,10 @@
      case_offsets = int'(info[4]);
      case_flags = int'(info[5]);
      case_scan_writes = int'(info[7]);
@@ -20,7 +41,7 @@
        fail($sformatf("case %s: info.hex unreadable or out of range (beats %0d, writes %0d, records %0d)",
                       name, case_beats, case_writes, case_records));
        return;
-@@ -727,7 +730,10 @@
+@@ -727,7 +735,10 @@
      end
    endtask
  
@@ -32,7 +53,7 @@
    task automatic measure_throughput(input int lead, input string figure);
      int row;
      int first_beat;
-@@ -737,6 +743,8 @@
+@@ -737,6 +748,8 @@
      longint total_end;
      real start_ns;
      real rate;
@@ -41,7 +62,7 @@
      row = case_tile_rows >= 2 ? 1 : 0;
      first_beat = (LINES_PER_TILE_ROW * row + 16) * BEATS_PER_LINE;
      last_beat = (LINES_PER_TILE_ROW * row + 48) * BEATS_PER_LINE;
-@@ -747,13 +755,18 @@
+@@ -747,13 +760,18 @@
      wait_count(lead, last_beat);
      total_end = scan_count[0] + scan_count[1] + scan_count[2] + scan_count[3];
      rate = 4.0 * real'(total_end - total_start) / real'(cycle - start_cycle);
@@ -62,7 +83,7 @@
      end
    endtask
  
-@@ -993,7 +1006,7 @@
+@@ -993,7 +1011,7 @@
  
    // A further case after a core reset, which clears the rows that the last scan left open.
    // The map SRAM keeps its words through the reset, so an unchanged map is not written again.
@@ -71,7 +92,7 @@
      logic [63:0] previous_map [0:511];
      bit same_map;
      core_reset(40, 1);
-@@ -1016,7 +1029,7 @@
+@@ -1016,7 +1034,7 @@
        pixel_gaps(s, 0, 0);
      end
      u_candidate.ready_percent = 100;
@@ -80,7 +101,7 @@
    endtask
  
    // flush what a scan left, and take the count of classified contacts from the core
-@@ -1617,7 +1630,8 @@
+@@ -1617,7 +1635,8 @@
        "classes": watchdog_us = 650.0;
        "dense": watchdog_us = 600.0;
        "resets": watchdog_us = 400.0;
@@ -90,7 +111,7 @@
        "flush": watchdog_us = 550.0;
        "edges": watchdog_us = 360.0;
        "rowstep": watchdog_us = 400.0;
-@@ -1650,6 +1664,7 @@
+@@ -1650,6 +1669,7 @@
        "hazards": begin
          test_plain(10, 1, 85);
          next_case("scatter", "contacts at random");

@@ -75,7 +75,7 @@ foreach inst $changed {
     }
   }
 }
-set routing [reroute_nets $nets $build/5_3_eco_drc.rpt $build/5_3_eco_route.log]
+set routing [reroute_nets $nets $build/5_3_eco_drc.rpt $build/5_3_eco_route.log $build/5_3_eco_access.txt]
 set failures {}
 if {![dict get $routing routed]} {
   lappend failures "unrouted nets after detailed routing"

@@ -5,18 +5,19 @@ source [file join [file dirname [info script]] eco_procs.tcl]
 read_db $build/5_2_route.odb
 prepare_design
 
-# Global route repairs hold with 10 ps (grt.tcl), and sign-off wants 0. The
-# ECO mends what is left below 1 ps. Its own rerouting moves neighbouring
-# endpoints too, and 5_3_eco.rpt gives the slack after it.
-set hold_margin 1
+# The ECO mends only what misses. The reserve is kept earlier (10 ps of hold
+# and 35% of slew at global route), because every ECO reroute costs the
+# detailed router's passes over the whole die, 45 minutes or more here.
+set hold_margin 0
 set setup_margin 0
 # A delay cell costs up to about 40 ps of setup at SS (HB3xp67 into a flop),
 # so an endpoint with less setup slack than this keeps its hold miss.
 set hold_setup_room 50
 set delay_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L}
-# Slew and capacitance are mended within 10% of their limit (32 ps of the
-# 320 ps slew limit at SS), since rerouted neighbours and fresh extraction
-# moved pins that were just under the limit to over it.
+# Once something is rerouted, slew and capacitance are mended within 10% of
+# their limit (32 ps of the 320 ps slew limit at SS), since rerouted
+# neighbours and fresh extraction moved pins that were just under the limit
+# to over it. Without another miss, only pins over the limit count.
 set electrical_margin 0.1
 
 define_process_corner -ext_model_index 0 X
@@ -208,6 +209,18 @@ proc hold_misses {} {
     lappend misses [list [get_full_name $pin] $slack [endpoint_slack $pin]]
   }
   return $misses
+}
+
+# Real misses in either mode
+set misses_found 0
+foreach mode {func shift} {
+  read_mode $mode
+  if {[worst_slack max] < $setup_margin || [worst_slack min] < $hold_margin || [llength [electrical_misses]]} {
+    set misses_found 1
+  }
+}
+if {!$misses_found} {
+  set electrical_margin 0
 }
 
 # Edits, chosen in each mode

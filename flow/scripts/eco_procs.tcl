@@ -122,7 +122,24 @@ proc net_of_pin_name {block name} {
 # Never call it after extract_parasitics in the same session. Extraction
 # encodes every net's wire anew, and the detailed router then finds hundreds
 # of thousands of violations all over the design.
-proc reroute_nets {nets drc_report log_file} {
+#
+# An edit can leave a neighbour's pin without access point (DRT-1231), an
+# error that stops the router. A second detailed_route in the same session
+# then started from the first one's leftovers and ended with 53 spacing
+# violations on untouched clock nets at the top. So the nets of such pins are
+# added to access_file, and the stage fails; the next session reads them
+# (access_nets) and takes them up from the start.
+proc access_nets {access_file} {
+  if {![file exists $access_file]} {
+    return {}
+  }
+  set channel [open $access_file]
+  set names [split [string trim [read $channel]] \n]
+  close $channel
+  return $names
+}
+
+proc reroute_nets {nets drc_report log_file access_file} {
   set block [ord::get_db_block]
   set targets {}
   foreach net $nets {
@@ -131,47 +148,54 @@ proc reroute_nets {nets drc_report log_file} {
     }
     dict set targets [$net getName] $net
   }
-  set before [wire_signatures $block]
   set added {}
+  foreach name [access_nets $access_file] {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      error "ECO routing: net $name of $access_file is not in the design"
+    }
+    if {![dict exists $targets $name]} {
+      dict set targets $name $net
+      lappend added $name
+    }
+  }
+  set before [wire_signatures $block]
   set start [clock milliseconds]
 
-  # An edit can leave a neighbour's pin without access point (DRT-1231), an
-  # error that stops the router. That net loses its wires too, and the
-  # router runs again.
-  for {set attempt 0} {1} {incr attempt} {
-    dict for {name net} $targets {
-      set wire [$net getWire]
-      if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-      }
-      if {[$net getTermCount] > 1} {
-        grt::add_net_to_route $net
-      }
+  dict for {name net} $targets {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
     }
-    global_route -allow_congestion
+    if {[$net getTermCount] > 1} {
+      grt::add_net_to_route $net
+    }
+  }
+  global_route -allow_congestion
 
-    utl::teeFileBegin $log_file
-    set failed [catch {detailed_route -output_drc $drc_report -droute_end_iter 64 -verbose 1} message]
-    utl::teeFileEnd
-    if {!$failed} {
-      break
-    }
+  utl::teeFileBegin $log_file
+  set failed [catch {detailed_route -output_drc $drc_report -droute_end_iter 64 -verbose 1} message]
+  utl::teeFileEnd
+  if {$failed} {
     set channel [open $log_file]
     set text [read $channel]
     close $channel
     set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text]
-    if {![llength $pins] || $attempt >= 3} {
+    if {![llength $pins]} {
       error "ECO routing: $message"
     }
+    set channel [open $access_file a]
     foreach {line pin} $pins {
       set net [net_of_pin_name $block $pin]
       if {[dict exists $targets [$net getName]]} {
+        close $channel
         error "ECO routing: pin $pin of a rerouted net has no access point"
       }
-      dict set targets [$net getName] $net
-      lappend added [$net getName]
-      puts "ECO routing: $pin has no access point, net [$net getName] is routed again"
+      puts $channel [$net getName]
+      puts "ECO routing: $pin has no access point, net [$net getName] goes to $access_file"
     }
+    close $channel
+    error "ECO routing: pins without access point; their nets are in $access_file for the next run of this stage"
   }
   set seconds [expr {([clock milliseconds] - $start) / 1000.0}]
 
@@ -181,6 +205,6 @@ proc reroute_nets {nets drc_report log_file} {
       lappend changed $name
     }
   }
-  return [dict create nets [dict size $targets] added $added retries $attempt seconds $seconds \
+  return [dict create nets [dict size $targets] added $added seconds $seconds \
     violations [drt::detailed_route_num_drvs] routed [design_is_routed] changed $changed]
 }
