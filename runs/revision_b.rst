@@ -132,9 +132,33 @@ random cycles.
 ``record`` fails because ``runs/signoff.csv`` has no row for the revision. No
 run was made with ``--record``.
 
+The rebuild at the queue's head was then taken into ``eco/revision_b/rtl.patch``,
+the bench patch gained ``+cases=`` (the revision's design file passes
+``+cases=build/revision_b/src/tests/cases/`` to every run), and the
+``[[retimed]]`` list became the base's eight registers under their
+``queue_head`` names. The patched copy's bench passed its 12 runs in 24.4 s.
+The layout was not touched. A second full run of the revision's configuration
+on the same database (``-j 6``, 45 minutes, mutants last) then passed every
+check but the record::
+
+   PASS  equiv        6 of 6 items passed, 209 s
+   PASS  frozen       7 of 7 items passed, 272 s
+   PASS  slack        36 of 36 items passed, 450 s
+   PASS  rtl          7 of 7 items passed, 1210 s
+   PASS  mutants      2 of 2 items passed, 2700 s
+   ERROR record       0 of 1 items passed, 0 s
+           error run: runs/signoff.csv has no row for vca_stripe_revision_b: run once with --record, and commit it
+   SIGNOFF FAIL vca_stripe_revision_b (not signed off): 29 passed; failed: record; not applicable: antenna, rebuilt, levels, faults
+
+Its figures: setup +42.4 ps, hold +2.5 ps, 53.9 mW, 12.564 pixels per cycle on
+the clustered case. A run with ``--record`` follows (``signoff_runs.rst``).
+
 What was not run
 ----------------
 
 The top was not rebuilt on the revision's views, and flat timing, the scan
 shift simulation and the other own checks of the routed levels were not run on
-the revision. Sign-off has not passed, so the revision is not signed off.
+the revision. The database was made by the script as it stood before the
+ECO procedures gained the second-session retry (``reroute_nets`` then took
+three arguments); the route met no pin without access point, so that path
+was not taken.

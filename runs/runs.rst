@@ -30,9 +30,13 @@ stripe, flow 6bd2cd9             routed      +42.4     0        +2.5      0 GRT 
 leaf order, rtl fix)
 top, on the partition of         global      -109.5    -1,233   +1.2      0 GRT              not   not routed
 6bd2cd9                          route                                                       run
+top, channel chains, flow        global      +15.9     0        +2.1      0 GRT              not   31,034 cells
+4bc793e                          route                                                       run
+top, flow 5576022 (base)         routed      +20.6     0        +0.4      0 GRT              0     110,463 die,
+                                                                                                   sign-off
 ===============================  ==========  ========  =======  ========  =================  ====  ===================
 
 The records of these runs are ``stripe_placement.rst``,
 ``top_placement.rst``, ``stripe_route.rst``, ``top_route.rst`` and
-``stripe_closure.rst`` and ``top_rebuild.rst``. Both levels pass ``scripts/check_floorplan.tcl`` and
+``stripe_closure.rst``, ``top_rebuild.rst`` and ``top_closure.rst``. Both levels pass ``scripts/check_floorplan.tcl`` and
 give SIGNOFF PARTIAL, with nothing failing, in the early sign-off run.

@@ -4,19 +4,19 @@ natron_vca,bench_dense_pixels_per_cycle,16
 natron_vca,bench_pixels_per_cycle,16
 natron_vca,bench_window_end_ns,79565.6
 natron_vca,bench_window_start_ns,71840.6
-natron_vca,cell_area_um2,3459.19
+natron_vca,cell_area_um2,3460.05
 natron_vca,core_area_um2,109000
 natron_vca,die_area_um2,110461
 natron_vca,excepted_endpoints,1628
 natron_vca,exceptions,7
-natron_vca,hold_slack_ns,-0.003889
+natron_vca,hold_slack_ns,0.000429
 natron_vca,max_delays_ns,0.943
 natron_vca,period_ns,0.943
-natron_vca,power_mw,235.168
-natron_vca,setup_slack_ns,-0.003079
-natron_vca,synth_cells,22301
+natron_vca,power_mw,234.856
+natron_vca,setup_slack_ns,0.020572
+natron_vca,synth_cells,22295
 natron_vca,timed_endpoints,17280
-natron_vca,wire_length_um,212535
+natron_vca,wire_length_um,215939
 vca_stripe,bench_cycles,49629
 vca_stripe,bench_dense_pixels_per_cycle,16
 vca_stripe,bench_pixels_per_cycle,16

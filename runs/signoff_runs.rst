@@ -106,3 +106,36 @@ with setup +42.4 ps, hold +2.5 ps, 53.9 mW, IR drop 0.70% (VDD) and 0.74%
 rests 108 of its 22,782 points on 20,000 random cycles, with no difference.
 The top has not been run again: it is rebuilt to global route only
 (``top_rebuild.rst``).
+
+Top on the signed-off partition
+-------------------------------
+
+The top of flow ``5576022`` (``top_closure.rst``) was run in full twice with
+``signoff run signoff/natron_vca.toml``. The first run (``-j 10``, 53 minutes,
+DRC last) failed only on its own pending rows and on the record, whose
+setup figure was still the earlier top's::
+
+  FAIL  slack        36 of 37 items passed, 413 s
+          fail pending/*: nothing fails under the pending row natron_vca:slack: remove the row
+  FAIL  record       19 of 20 items passed, 0 s
+          fail setup_slack_ns: 0.020572, recorded as -0.003079 (within 0.0189)
+  SIGNOFF FAIL natron_vca (not signed off): 24 passed; failed: macros, slack, clocks, electrical, levels, record; not applicable: frozen, antenna, rebuilt, faults
+
+The five ``natron_vca`` rows and the flat-timing row of ``signoff/pending``
+were removed, and a second full run with ``--record`` wrote the top's figures
+to ``signoff.csv``. Its last lines are in the section below. Its figures
+include setup +20.6 ps at SS, hold +0.4 ps at FF, 234.9 mW and a worst IR drop
+of 12.7 mV (1.81% of VDD).
+
+The second run (``-j 8 --record``, about 75 minutes on a machine shared with
+revision B's sign-off run) ended::
+
+  PASS  slack        36 of 36 items passed, 841 s
+  PASS  clocks       16 of 16 items passed, 990 s
+  PASS  drc          3 of 3 items passed, 4300 s
+  SIGNOFF PASS natron_vca: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+The own checks on the same levels: ``scripts/check_layout.tcl`` 55 checks,
+0 missed; scan shift passes every chain at both levels; flat timing has no
+failure (setup +22.4 ps at SS, hold +0.4 ps at FF); the IR-drop share is
+2.52% (VDD) and 2.56% (VSS) of the 3% per rail.
