@@ -18,9 +18,11 @@ handoff:
 handoff-%:
 	$(MAKE) -C flow $@ NUM_CORES=$(NUM_CORES)
 
-# every level from its RTL to GDS, then signoff and the project's own checks.
-# Each step runs even when an earlier one fails, and the target fails at the end.
-signoff: all
+# every level of the base and of revision B from its sources to GDS, signoff
+# at each and the project's own checks, in branches side by side with pinned
+# thread counts (scripts/signoff_all.sh). A branch that fails stops only what
+# depends on it, and the target fails at the end.
+signoff:
 	scripts/signoff_all.sh
 
 .PHONY: ci test model cases bench xcheck unit synth place check-floorplan early signoff-function scan-shift

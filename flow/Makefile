@@ -30,10 +30,12 @@ check-floorplan-top: $(TOP)/3_place.odb
 # Content stamps. A new checkout dates every file anew while build/ may hold
 # the last session's databases, so a stage depends on the hash of its own
 # inputs, which is rewritten only when their content changes.
+# The scratch file is named by the shell's process id, since the branches of
+# make signoff run side by side and each asks for the partition's stamps.
 define stamp
 	@mkdir -p $(@D)
-	@cd $(ROOT) && sha256sum $(1) > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@cd $(ROOT) && new=$@.$$$$.new && sha256sum $(1) > $$new && \
+	  if cmp -s $$new $@; then rm $$new; else mv $$new $@; fi
 endef
 
 SYNTH_INPUTS = flow/common.mk flow/$(1)/config.mk flow/scripts/synth_keep_state.tcl $(wildcard $(ROOT)/flow/$(1)/*.tcl) constraints/$(1).sdc \
