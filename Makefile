@@ -18,7 +18,7 @@ handoff:
 handoff-%:
 	$(MAKE) -C flow $@ NUM_CORES=$(NUM_CORES)
 
-# every level of the base and of revision B from its sources to GDS, signoff
+# every level of the base and of revisions B and C from its sources to GDS, signoff
 # at each and the project's own checks, in branches side by side with pinned
 # thread counts (scripts/signoff_all.sh). A branch that fails stops only what
 # depends on it, and the target fails at the end.

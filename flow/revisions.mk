@@ -5,7 +5,7 @@
 # and stamps serve it unchanged. Only its synthesis, of the patched sources,
 # and its ECO stage have rules of their own.
 
-.PHONY: revision-b eco-count-b
+.PHONY: revision-b revision-b-top eco-count-b revision-c eco-count-c
 
 ifeq ($(REVISION),)
 
@@ -35,6 +35,40 @@ eco-count-b: revision-b
 	  openroad -no_init -exit scripts/eco_count.tcl > $(REVISION_B)/vca_stripe/eco_count.log 2>&1; \
 	  status=$$?; cat $(REVISION_B)/vca_stripe/eco_count.log; exit $$status
 
+# Revision B's top: the base top on revision B's partition views. The top's
+# database is the base's; its GDS is streamed again with the revised
+# partition's layout.
+REVISION_B_TOP_FILES = $(addprefix $(REVISION_B)/natron_vca/,1_synth.v 5_3_eco.odb $(HANDOFF) 6_final.def)
+
+$(REVISION_B_TOP_FILES) &: $(addprefix $(TOP)/,1_synth.v 5_3_eco.odb $(HANDOFF) 6_final.def) $(REVISION_B_FILES) FORCE
+	$(MAKE) REVISION=b BASE_BUILD=$(BUILD) BUILD=$(REVISION_B) NUM_CORES=$(NUM_CORES) revision-b-top
+
+revision-b-top: $(REVISION_B_TOP_FILES)
+
+# Revision C of the top, on revision B's routed top and partition
+REVISION_C = $(BUILD)/revision_c
+REVISION_C_SOURCES = $(ROOT)/eco/apply.sh $(wildcard $(ROOT)/eco/revision_b/*.patch) $(wildcard $(ROOT)/eco/revision_c/*.patch) \
+  $(ROOT)/Makefile $(shell cd $(ROOT) && find rtl tb model tests doc designs constraints signoff flow -type f -not -path '*/__pycache__/*' | sort)
+
+$(REVISION_C)/stamps/src.sha: FORCE
+	$(call stamp,$(subst $(ROOT)/,,$(REVISION_C_SOURCES)))
+
+$(REVISION_C)/src/Makefile: $(REVISION_C)/stamps/src.sha
+	cd $(ROOT) && eco/apply.sh c $(REVISION_C)/src > $(REVISION_C)/apply.log 2>&1 || (cat $(REVISION_C)/apply.log; exit 1)
+
+REVISION_C_FILES = $(addprefix $(REVISION_C)/natron_vca/,1_synth.v $(HANDOFF) 6_final.def)
+
+$(REVISION_C_FILES) &: $(REVISION_B_TOP_FILES) $(REVISION_C)/src/Makefile FORCE
+	$(MAKE) REVISION=c BASE_BUILD=$(BUILD) BUILD=$(REVISION_C) NUM_CORES=$(NUM_CORES) revision-c
+
+revision-c: $(REVISION_C_FILES)
+
+# Cells added or moved against the base top, within the specification's limit
+eco-count-c: revision-c
+	cd $(ROOT) && LEVEL=natron_vca BASE_DB=$(TOP)/6_final.odb REVISION_DB=$(REVISION_C)/natron_vca/6_final.odb \
+	  openroad -no_init -exit scripts/eco_count.tcl > $(REVISION_C)/natron_vca/eco_count.log 2>&1; \
+	  status=$$?; cat $(REVISION_C)/natron_vca/eco_count.log; exit $$status
+
 else ifeq ($(REVISION),b)
 
 # Synthesis of the patched sources, by the copy's own flow. REVISION is
@@ -50,5 +84,43 @@ $(STRIPE)/5_3_eco.odb: $(BASE_BUILD)/vca_stripe/5_3_eco.odb $(BASE_BUILD)/vca_st
 	$(call run_stage,vca_stripe,revision_b,BASE_BUILD_ROOT=$(BASE_BUILD))
 
 revision-b: $(STRIPE)/1_synth.v $(addprefix $(STRIPE)/,$(HANDOFF) 6_final.def) $(STRIPE_VIEWS)
+
+# The top is the base's, copied; the GDS rule of the base streams it with
+# this build's partition
+TOP_COPIES = 1_synth.v 5_3_eco.odb 6_final.odb 6_final.v 6_final.def 6_final.spef
+$(addprefix $(TOP)/,$(TOP_COPIES)): $(TOP)/%: $(BASE_BUILD)/natron_vca/%
+	mkdir -p $(@D)
+	cp $< $@
+
+revision-b-top: $(addprefix $(TOP)/,$(TOP_COPIES) 6_final.gds)
+
+else ifeq ($(REVISION),c)
+
+# The partition is revision B's, copied, and the top starts from revision B's
+STRIPE_COPIES = 1_synth.v 5_3_eco.odb $(HANDOFF) 6_final.def $(notdir $(STRIPE_VIEWS))
+$(addprefix $(STRIPE)/,$(STRIPE_COPIES)): $(STRIPE)/%: $(BASE_BUILD)/revision_b/vca_stripe/%
+	mkdir -p $(@D)
+	cp $< $@
+
+# Synthesis of the patched sources, by the copy's own flow
+$(TOP)/1_synth.v: FORCE
+	$(MAKE) -C $(BUILD)/src/flow REVISION= BUILD=$(BUILD) NUM_CORES=$(NUM_CORES) $@
+
+$(TOP)/stamps/revision_c.sha: FORCE
+	$(call stamp,flow/scripts/setup.tcl flow/scripts/eco_procs.tcl flow/scripts/revision_c.tcl flow/scripts/revision_c_edits.tcl constraints/natron_vca.sdc)
+
+# As the base's ECO stage, a pin that the edits leave without access point
+# fails the first session, and a second one takes its net up from the start.
+START = $(BASE_BUILD)/revision_b/natron_vca
+REVISION_C_RUN = cd $(ROOT) && LEVEL=natron_vca BUILD_ROOT=$(BUILD) START_BUILD=$(START:/natron_vca=) \
+  PLATFORM_DIR=$(PLATFORM_DIR) NUM_CORES=$(NUM_CORES) $(OPENROAD) flow/scripts/revision_c.tcl > $(@D)/5_3_eco.log 2>&1
+$(TOP)/5_3_eco.odb: $(START)/5_3_eco.odb $(START)/6_final.spef $(addprefix $(STRIPE)/,$(STRIPE_COPIES)) $(TOP)/stamps/revision_c.sha
+	mkdir -p $(@D)
+	rm -f $(@D)/5_3_eco_access.txt $(@D)/5_3_eco_first.log
+	$(REVISION_C_RUN) || { test -s $(@D)/5_3_eco_access.txt && mv $(@D)/5_3_eco.log $(@D)/5_3_eco_first.log && $(REVISION_C_RUN); } \
+	  || (tail -20 $(@D)/5_3_eco.log; exit 1)
+	! grep -E '^\[WARNING STA-[0-9]+\] .*(not found|no valid objects)' $(@D)/5_3_eco.log
+
+revision-c: $(TOP)/1_synth.v $(addprefix $(TOP)/,$(HANDOFF) 6_final.def) $(addprefix $(STRIPE)/,$(STRIPE_COPIES))
 
 endif

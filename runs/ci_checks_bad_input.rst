@@ -43,3 +43,17 @@ partition on the M4 and M5 tracks, 24 nm off the site grid, which is legal,
 so that test was dropped and the stage now checks that every macro is fixed,
 inside the core and apart from the others. A macro that breaks those rules
 has not been tried.
+
+Revision design files
+---------------------
+
+``scripts/revision_designs.py --check`` (a CI step) compares each
+``designs/LEVEL_revision_X.json`` with what its generator writes from the
+base's design file. Run on the clean files it passed (status 0). With two
+spaces put into one plusarg of ``designs/natron_vca_revision_c.json`` it
+failed with status 1 and::
+
+   revision design files differ from their generator: designs/natron_vca_revision_c.json
+
+With the file restored it passed again. The generator also rewrote the
+committed ``designs/vca_stripe_revision_b.json`` byte for byte.

@@ -48,6 +48,7 @@ scripts/ci_flow.sh > build/ci/flow.log 2>&1 &
 flow_pid=$!
 
 step model python3 -m pytest -q model
+step revision-designs python3 scripts/revision_designs.py --check
 step xcheck tests/xcheck/run.sh
 step drift-loop tests/drift_loop/run.sh
 signoff_step top-function signoff/natron_vca.toml --only lock,design,bench,coverage,mutants -j 6 --out build/signoff/ci-natron_vca

@@ -1,14 +1,17 @@
 #!/usr/bin/env bash
-# make signoff: every level of the base and of revision B from its sources,
-# signoff at each, and the own checks; fails if any of them fails.
+# make signoff: every level of the base and of revisions B and C from its
+# sources, signoff at each, and the own checks; fails if any of them fails.
 #
 # Branches that do not depend on each other run side by side, with their
 # thread counts pinned so that a rebuild repeats:
 #   1. the partition's flow (10 threads) beside the top's synthesis;
-#   2. then the top's flow (6 threads), the partition's sign-off (4 jobs) and
-#      revision B on the routed partition (4 threads) followed by its
-#      sign-off (4 jobs);
-#   3. the top's sign-off (6 jobs), then the own checks of the routed levels.
+#   2. the top's flow (6 threads) beside the partition's sign-off (4 jobs)
+#      and revision B on the routed partition (4 threads);
+#   3. the top's sign-off (4 jobs); revision B's partition sign-off, then the
+#      same partition against revision C's sources (3 jobs each); revision
+#      B's top (the base top on revision B's views) and its sign-off (3 jobs);
+#      revision C on revision B's top (4 threads) and its sign-off (4 jobs);
+#   4. the own checks of the routed levels.
 # A branch that fails stops only what depends on it. Logs are in build/.
 set -uo pipefail
 cd "$(dirname "$0")/.."
@@ -48,24 +51,53 @@ stripe_ok=$?
 wait $synth_pid
 top_synth_ok=$?
 
-# 2. top flow, partition sign-off and revision B side by side
+# 2. top flow beside the partition's sign-off and revision B's partition
+pids=()
+revision_b_ok=1
 if [ $stripe_ok -eq 0 ]; then
   verdict vca_stripe 4 signoff/vca_stripe.toml &
-  stripe_signoff_pid=$!
-  (
-    run revision-b make -C flow revision-b NUM_CORES=4 &&
-      run eco-count-b make -C flow eco-count-b &&
-      verdict vca_stripe_revision_b 4 signoff/vca_stripe_revision_b.toml
-  ) &
+  pids+=($!)
+  run revision-b make -C flow revision-b NUM_CORES=4 &
   revision_b_pid=$!
+  top_ok=1
   if [ $top_synth_ok -eq 0 ] && run top-flow make -C flow top NUM_CORES=6; then
-    # 3. the top's sign-off
-    verdict natron_vca 6 signoff/natron_vca.toml
+    top_ok=0
+  fi
+  wait $revision_b_pid
+  revision_b_ok=$?
+
+  # 3. sign-off of each level of each revision, and revision C
+  if [ $top_ok -eq 0 ]; then
+    verdict natron_vca 4 signoff/natron_vca.toml &
+    pids+=($!)
   else
     fail natron_vca
   fi
-  wait $stripe_signoff_pid
-  wait $revision_b_pid
+  if [ $revision_b_ok -eq 0 ]; then
+    (
+      run eco-count-b make -C flow eco-count-b
+      verdict vca_stripe_revision_b 3 signoff/vca_stripe_revision_b.toml
+      verdict vca_stripe_revision_c 3 signoff/vca_stripe_revision_c.toml
+    ) &
+    pids+=($!)
+  else
+    fail vca_stripe_revision_b
+  fi
+  if [ $top_ok -eq 0 ] && [ $revision_b_ok -eq 0 ] && run revision-b-top make -C flow revision-b-top NUM_CORES=4; then
+    verdict natron_vca_revision_b 3 signoff/natron_vca_revision_b.toml &
+    pids+=($!)
+    if run revision-c make -C flow revision-c NUM_CORES=4; then
+      run eco-count-c make -C flow eco-count-c
+      verdict natron_vca_revision_c 4 signoff/natron_vca_revision_c.toml
+    else
+      fail natron_vca_revision_c
+    fi
+  else
+    fail natron_vca_revision_b
+  fi
+  for pid in "${pids[@]}"; do
+    wait "$pid"
+  done
 else
   fail natron_vca
 fi
@@ -79,6 +111,16 @@ run flat-timing make -C flow flat-timing
 run ir-drop-share make -C flow ir-drop-share
 run clock-report make -C flow clock-report NUM_CORES=6
 run check-floorplan make -C flow check-floorplan check-floorplan-top
+
+# own checks of the revisions: every chain of their netlists shifts
+if [ $revision_b_ok -eq 0 ]; then
+  run scan-shift-revision-b tests/scan_shift/run.sh vca_stripe build/revision_b/vca_stripe/6_final.v
+fi
+if [ -f build/revision_c/natron_vca/6_final.v ]; then
+  run scan-shift-revision-c tests/scan_shift/run.sh natron_vca build/revision_c/natron_vca/6_final.v build/revision_b/vca_stripe/6_final.v
+else
+  fail scan-shift-revision-c
+fi
 
 echo
 if [ -s "$failed_file" ]; then

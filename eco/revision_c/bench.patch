@@ -1,6 +1,6 @@
 --- a/tb/natron_vca_tb.sv
 +++ b/tb/natron_vca_tb.sv
-@@ -510,6 +510,7 @@
+@@ -511,6 +511,7 @@
      map_low = '0;
      u_candidate.class_k = 0;
      u_candidate.cand_all = 0;
@@ -8,7 +8,7 @@
      settle_ready_mask(4'hF);
    endtask
  
-@@ -542,6 +543,7 @@
+@@ -543,6 +544,7 @@
          ctrl_value = data;
          u_candidate.class_k = int'(data[10:8]);
          u_candidate.cand_all = data[11];
@@ -16,7 +16,7 @@
          settle_ready_mask(~data[3:0]);
        end
        REG_OFS: ofs_value = data & 32'h03FF_03FF;
-@@ -1159,7 +1161,7 @@
+@@ -1164,7 +1166,7 @@
    endtask
  
    // classes with cand_all as the case sets it, then again with cand_all 1 from the class words
@@ -25,7 +25,7 @@
    task automatic test_classes();
      longint first_record;
      int lead;
-@@ -1186,6 +1188,10 @@
+@@ -1191,6 +1193,10 @@
      u_candidate.ready_percent = 50;
      run_scan("classes with cand_all 1", 0, "");
  
@@ -36,7 +36,7 @@
      // a cell row can only start once the row two before has drained, so a scan of three
      // tile rows is needed for the candidate buffer to hold pix_ready low
      core_reset(40, 1);
-@@ -1627,7 +1633,7 @@
+@@ -1632,7 +1638,7 @@
  
      // about twice each run's length
      case (test_name)
@@ -190,6 +190,15 @@
    logic [19:0]      ref_ofs;
    logic [8:0]       ref_map_addr;
    logic [31:0]      ref_map_lo;
+@@ -180,7 +180,7 @@
+   endtask
+ 
+   function automatic logic [SETTINGS_W-1:0] reference_settings();
+-    return {ref_class_of, ref_ofs[19:10], ref_ofs[9:0], ref_ctrl};
++    return {ref_ctrl[12], ref_class_of, ref_ofs[19:10], ref_ofs[9:0], ref_ctrl[11:0]};
+   endfunction
+ 
+   // status words are fixed while the checker judges their reads
 @@ -189,7 +189,7 @@
      value = '0;
      case (addr)

@@ -22,7 +22,7 @@
    );
  
 -  assign {class_of, load_y, load_x, cand_all, class_k, drift_k, track_en, stripe_en} = settings;
-+  assign {class_of, load_y, load_x, freeze_flagged, cand_all, class_k, drift_k, track_en, stripe_en} = settings;
++  assign {freeze_flagged, class_of, load_y, load_x, cand_all, class_k, drift_k, track_en, stripe_en} = settings;
  
    // status back to the ring
    logic [STATUS_W-1:0] core_status;
@@ -57,15 +57,30 @@
  
    input  logic             mbox_req,
    input  logic [5:0]       mbox_class,
-@@ -104,7 +107,7 @@
-                      || (compare_valid && compare_tag[TAG_W-1 -: 6] == mbox_class)
-                      || (write_valid && write_tag[TAG_W-1 -: 6] == mbox_class);
+@@ -67,6 +70,7 @@
+   // SRAM port
+   logic             read_go;
+   logic             write_go;
++  logic             write_held;
+   logic             mbox_go;
+   logic             mbox_blocked;
+   logic             sram_ce;
+@@ -111,9 +115,13 @@
+   assign mean_ready = read_go;
+   assign mbox_done = mbox_go;
  
--  assign write_go = write_valid;
-+  assign write_go = write_valid && !(freeze_flagged && (write_open || write_short));
-   assign mbox_go = mbox_req && !write_valid && !mbox_blocked;
-   assign read_go = mean_valid && !read_valid && !compare_valid && !write_valid
-                 && !mbox_go && cand_room;
++  // a held record's cycle leaves the SRAM idle: no write-back, and no read
++  // or mailbox write can take it, since both wait for write_valid to fall
++  assign write_held = freeze_flagged && (write_open || write_short);
++
+   always_comb begin
+-    sram_ce = write_go || mbox_go || read_go;
+-    sram_we = write_go || mbox_go;
++    sram_ce = (write_go && !write_held) || mbox_go || read_go;
++    sram_we = (write_go && !write_held) || mbox_go;
+     sram_addr = mean_tag[TAG_W-1 -: 6];
+     sram_wdata = mbox_word;
+     if (write_go) begin
 --- a/rtl/top/vca_registers.sv
 +++ b/rtl/top/vca_registers.sv
 @@ -48,7 +48,7 @@
@@ -86,7 +101,18 @@
        end
        if (access_addr == ADDR_OFS) begin
          ofs_x <= access_wdata[9:0];
-@@ -167,7 +167,7 @@
+@@ -143,7 +143,9 @@
+   assign flush_cmd = write && access_addr == ADDR_CMD && access_wdata[0];
+   assign clear_cmd = write && access_addr == ADDR_CMD && access_wdata[1];
+ 
+-  assign settings = {class_of, ofs_y, ofs_x, ctrl};
++  // CTRL bit 12 goes on top of the settings word, so that every bit of the
++  // base keeps its place in the copy
++  assign settings = {ctrl[12], class_of, ofs_y, ofs_x, ctrl[11:0]};
+ 
+   // mailbox posts take the written word itself
+   always_comb begin
+@@ -167,7 +169,7 @@
      access_rdata = '0;
      case (access_addr)
        ADDR_ID: access_rdata = DESIGN_ID;

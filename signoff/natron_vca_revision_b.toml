@@ -1,0 +1,107 @@
+# Natron-VCA top level, revision B: the base top on revision B's partition
+include = "signoff/natron_vca.limits.toml"
+design = "designs/natron_vca_revision_b.json"
+
+[files]
+synth = "build/revision_b/natron_vca/1_synth.v"
+odb = "build/revision_b/natron_vca/6_final.odb"
+gds = "build/revision_b/natron_vca/6_final.gds"
+
+# The top's database is the base's: only the partition's views and layout
+# change. Nothing of the top may differ.
+[frozen]
+start = "build/natron_vca/5_3_eco.odb"
+keep = ["ports", "netlist", "pins", "pin_order", "outline", "placement", "clock_tree"]
+
+[[mode]]
+name = "func"
+sdc = ["constraints/natron_vca.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/natron_vca.sdc"]
+
+# The partition, hardened once and placed four times
+[[macro]]
+name = "vca_stripe"
+lef = "build/revision_b/vca_stripe/vca_stripe.lef"
+gds = "build/revision_b/vca_stripe/6_final.gds"
+lib = { slow = "build/revision_b/vca_stripe/vca_stripe_slow.lib", typical = "build/revision_b/vca_stripe/vca_stripe_typical.lib", fast = "build/revision_b/vca_stripe/vca_stripe_fast.lib" }
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["build/revision_b/src/rtl/models/fakeram_256x64.sv"]
+
+[[macro]]
+name = "fakeram7_64x28"
+model = ["build/revision_b/src/rtl/models/fakeram7_64x28.sv"]
+
+# SRAMs inside the partition
+[[macro]]
+name = "fakeram7_256x32"
+model = ["build/revision_b/src/rtl/models/fakeram7_256x32.sv"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["build/revision_b/src/rtl/models/fakeregfile_128x64.sv"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the flow swaps every flop for an SDFH and stitches the top's four chains after global placement"
+
+# Ports in shift mode keep their functional budgets; scan has 30% of the
+# period of its clock
+[[timing.port]]
+name = ["pix*"]
+modes = ["shift"]
+input_ns = [0.0, 0.38]
+output_ns = [0.0, 0.38]
+
+[[timing.port]]
+name = ["cand*"]
+modes = ["shift"]
+input_ns = [0.0, 0.51]
+output_ns = [0.0, 0.51]
+
+[[timing.port]]
+name = ["ring*"]
+modes = ["shift"]
+input_ns = [0.0, 3.6]
+output_ns = [0.0, 3.6]
+
+[[timing.port]]
+name = ["scan_*"]
+input_pct = [0.0, 30.0]
+output_pct = [0.0, 30.0]
+
+# Reset inputs carry a zero delay as the start of their bound
+[[timing.port]]
+name = ["rst_n", "ring_rst_n"]
+input_ns = [0.0, 0.0]
+
+[[timing.port]]
+name = ["*"]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 4
+
+# Clock domain crossings
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "ring_rst_n"]
+modes = ["func"]
+reason = "asynchronous reset inputs, each into the two-stage synchronizer of its own domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_settings_cdc.req", "u_settings_cdc.ack", "u_settings_cdc.wants",
+        "u_status_cdc.req", "u_status_cdc.ack",
+        "u_mailbox_cdc.req", "u_mailbox_cdc.ack",
+        "u_core_status.core_ready"]
+reason = "four-phase handshakes of the settings copy, the status copy and the mailbox, and the core's ready flag"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_settings_cdc.snap_*", "u_status_cdc.snap", "u_mailbox_cdc.snap_*"]
+reason = "snapshots held stable from request until acknowledge, taken on the synchronized request"
