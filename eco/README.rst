@@ -35,9 +35,14 @@ Revision C: flagged contacts hold their class mean
 read-write bit. It goes to the core in the settings copy with the other
 ``CTRL`` bits. With the bit set, a contact flagged open or short skips the
 class unit's write-back, so its class mean stays as it was. With the bit
-clear the design behaves as the base design. The change adds one flop in the
-ring's ``CTRL`` register, one in the settings snapshot and one in the core's
-copy, and an AND-OR term on the class unit's SRAM write enable.
+clear the design behaves as the base design.
+The bit goes on top of the settings word (bit 224), so that every bit of the
+base keeps its place and every register of the base its name. The change adds
+one flop in the ring's ``CTRL`` register, one in the settings snapshot and one
+in the core's copy, and holds the class SRAM's ``ce`` and ``we`` low in the
+write-back cycle of a flagged record while the bit is set. A read or mailbox
+cycle never falls on a write-back cycle, since both wait for ``write_valid``
+to fall, so the SRAM is simply idle in that cycle.
 
 A new case, ``freeze``, has 5% of contacts opened and 5% shorted, with
 ``class_k`` 1 and margins of 20 gray levels. On the model's record order, the

@@ -10,9 +10,12 @@
 # net gets a chain along the nearest channel toward the die's middle: one
 # buffer in the west margin at the channel's height, three in the channel
 # about 52 um apart and one in the gap east of the stack. Global placement's
-# own buffers on these nets go first. Repair may still size the chain's cells
-# or take one out; its own buffers then sit on a line between two chain cells,
-# which runs inside the channel.
+# own buffers on these nets go first. The chain's cells are dont_touch: in a
+# rebuild, timing repair took three of pix0_valid's five out, and the
+# buffer it put in their place drove some 150 um straight over the stack to
+# the accept gate (166.6 ps, -36.5 ps of setup at global route, against
+# +17.8 ps with the chain whole). Repair may still buffer the nets between
+# two chain cells, which run inside the channel.
 set chain_cell BUFx6f_ASAP7_75t_L
 set stack_box [[$block findInst u_stripe0] getBBox]
 set partition_width [expr {([$stack_box xMax] - [$stack_box xMin]) / $dbu}]
@@ -92,6 +95,7 @@ foreach index {0 1 2 3} {
       }
       set buffer [$driver getInst]
       $buffer rename $name
+      $buffer setDoNotTouch 1
       set net_name [[$driver getNet] getName]
       lappend channel_chain_cells $name
       incr step
