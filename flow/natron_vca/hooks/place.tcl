@@ -95,11 +95,17 @@ foreach index {0 1 2 3} {
       }
       set buffer [$driver getInst]
       $buffer rename $name
-      $buffer setDoNotTouch 1
       set net_name [[$driver getNet] getName]
       lappend channel_chain_cells $name
       incr step
     }
     puts [format "Channel chains: %s, %d loads, %d buffers at y %.2f" [$root getName] [llength $loads] $step [dict get $channel_of $index]]
   }
+}
+
+# global_connect skips a dont_touch cell, so the chain's supplies are joined
+# before the flag is set
+global_connect
+foreach name $channel_chain_cells {
+  [$block findInst $name] setDoNotTouch 1
 }
