@@ -37,6 +37,20 @@ $(TOP)/natron_vca_%.lib: $(TOP)/6_final.odb $(TOP)/6_final.spef $(STRIPE_VIEWS) 
 
 $(TOP)/natron_vca.lef: $(TOP)/natron_vca_slow.lib
 
+# The same for the revisions' tops, on the partition views beside them
+define top_view_rules
+$(1)/stamps/abstract.sha: FORCE
+	$$(call stamp,$(call STAGE_INPUTS,abstract,natron_vca,sdc))
+
+$(1)/natron_vca_%.lib: $(1)/6_final.odb $(1)/6_final.spef \
+  $(foreach corner,$(VIEW_CORNERS),$(dir $(1))vca_stripe/vca_stripe_$(corner).lib) $(1)/stamps/abstract.sha
+	$$(call run_stage,natron_vca,abstract,BUILD_ROOT=$(patsubst %/,%,$(dir $(1))) VIEW_CORNER=$$*)
+
+$(1)/natron_vca.lef: $(1)/natron_vca_slow.lib
+endef
+$(foreach folder,$(HANDOFF_FROM_revision_b_natron_vca) $(HANDOFF_FROM_revision_c_natron_vca), \
+  $(eval $(call top_view_rules,$(folder))))
+
 # SDC of each mode, in every folder that a hand-off takes a level from. The
 # folder's parent is the stage's BUILD_ROOT, set after run_stage's own so
 # that it wins.

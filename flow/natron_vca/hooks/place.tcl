@@ -16,7 +16,10 @@
 # the accept gate (166.6 ps, -36.5 ps of setup at global route, against
 # +17.8 ps with the chain whole). Repair may still buffer the nets between
 # two chain cells, which run inside the channel.
-set chain_cell BUFx6f_ASAP7_75t_L
+# SLVT, since the chain's cells are kept out of repair (below): on the
+# rebuild's global route, BUFx12f in SLVT took the step keeper's worst path
+# from -41.5 to -5.8 ps against BUFx6f in LVT, in one estimate
+set chain_cell BUFx12f_ASAP7_75t_SL
 set stack_box [[$block findInst u_stripe0] getBBox]
 set partition_width [expr {([$stack_box xMax] - [$stack_box xMin]) / $dbu}]
 set core_box [$block getCoreArea]
