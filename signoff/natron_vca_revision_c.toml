@@ -13,6 +13,12 @@ gds = "build/revision_c/natron_vca/6_final.gds"
 [frozen]
 start = "build/revision_b/natron_vca/5_3_eco.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+except = [
+  "u_registers.ctrl[12]$_SDFFE_PN0P_",
+  "u_settings_cdc.snap_settings[224]$_DFFE_PP_",
+  "u_settings_cdc.core_settings[224]$_DFFE_PP_",
+]
+reason = "the revision's three registers are new sinks on existing clock leaves (the tree's buffers and places stay)"
 
 [[mode]]
 name = "func"
