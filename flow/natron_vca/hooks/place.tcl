@@ -106,6 +106,31 @@ foreach index {0 1 2 3} {
   }
 }
 
+# buffer_ports, which comes next, leaves a port alone when a dont_touch cell
+# hangs on it (RSZ-0085), and sign-off then finds pixN_valid meeting logic
+# with no buffer between. Each such port gets its own buffer at the port,
+# of the chain's cell, which is kept with the chain.
+foreach index {0 1 2 3} {
+  set port [$block findBTerm pix${index}_valid]
+  set net [$port getNet]
+  set loads {}
+  foreach iterm [$net getITerms] {
+    lappend loads "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+  set box [$port getBBox]
+  set name pix${index}_valid_port
+  insert_buffer -buffer_cell $chain_cell -net [get_nets [$net getName]] -load_pins [get_pins $loads] \
+    -location [list [expr {[$box xMax] / $dbu + 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]] \
+    -buffer_name $name -net_name ${name}_net
+  lassign [driver_of [[$block findITerm [lindex $loads 0]] getNet]] kind driver
+  if {$kind ne "pin" || [[$driver getInst] getName] eq [lindex [split [lindex $loads 0] /] 0]} {
+    error "Channel chains: no port buffer on pix${index}_valid"
+  }
+  [$driver getInst] rename $name
+  lappend channel_chain_cells $name
+  puts "Channel chains: pix${index}_valid buffered at its port by $name, [llength $loads] loads"
+}
+
 # global_connect skips a dont_touch cell, so the chain's supplies are joined
 # before the flag is set
 global_connect
