@@ -34,9 +34,21 @@ top, channel chains, flow        global      +15.9     0        +2.1      0 GRT 
 4bc793e                          route                                                       run
 top, flow 5576022 (base)         routed      +20.6     0        +0.4      0 GRT              0     110,463 die,
                                                                                                    sign-off
+stripe, rebuilt from an empty    routed      +42.4     0        +2.5      0 GRT              0     as 6bd2cd9
+folder, 82f4423
+top, rebuild of 82f4423          global      -36.5     -304.5   +1.9      0 GRT              not   31,044 cells
+                                 route                                                       run
+top, chain dont_touch, BUFx6f    global      -27.4     -196.8   +2.6      0 GRT              not   31,035 cells
+(7793453)                        route                                                       run
+top, chain BUFx12f SLVT,         routed      +24.8     0        +2.1      0 GRT              0     31,032 cells at
+44f3716                                                                                            global route
+top, port buffers, adc5d72       placed      +12.1     0        -14.2     not run            0     not routed
+revision C on the top of         routed      +24.9     0        +2.1      0 GRT              0     21 cells added
+44f3716
 ===============================  ==========  ========  =======  ========  =================  ====  ===================
 
 The records of these runs are ``stripe_placement.rst``,
 ``top_placement.rst``, ``stripe_route.rst``, ``top_route.rst`` and
-``stripe_closure.rst``, ``top_rebuild.rst`` and ``top_closure.rst``. Both levels pass ``scripts/check_floorplan.tcl`` and
+``stripe_closure.rst``, ``top_rebuild.rst``, ``top_closure.rst``, ``clean_rebuild.rst``,
+``revision_b.rst`` and ``revision_c.rst``. Both levels pass ``scripts/check_floorplan.tcl`` and
 give SIGNOFF PARTIAL, with nothing failing, in the early sign-off run.

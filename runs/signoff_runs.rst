@@ -139,3 +139,41 @@ The own checks on the same levels: ``scripts/check_layout.tcl`` 55 checks,
 0 missed; scan shift passes every chain at both levels; flat timing has no
 failure (setup +22.4 ps at SS, hold +0.4 ps at FF); the IR-drop share is
 2.52% (VDD) and 2.56% (VSS) of the 3% per rail.
+
+Sign-off runs of the rebuild
+============================
+
+All on this session's build (``clean_rebuild.rst``), each with
+``--record``.
+
+======================================  ==========================================  ============================================
+configuration                           database                                    verdict
+======================================  ==========================================  ============================================
+``vca_stripe.toml``, ``-j 4``           the empty-folder rebuild of ``82f4423``     SIGNOFF PASS, 27 passed; lock N/A, since the
+                                                                                    clone did not lie beside the lock when the
+                                                                                    run began (``--only lock`` later: 2 of 2)
+``vca_stripe_revision_b.toml``,         revision B of that rebuild                  SIGNOFF PASS, 29 passed; equiv 6 of 6, frozen
+``-j 4``                                                                            7 of 7 (8 changes allowed), rtl 7 of 7
+``vca_stripe_revision_c.toml``,         revision B's partition against revision     SIGNOFF PASS, 29 passed; frozen 7 of 7 with
+``-j 3``                                C's sources                                 nothing allowed to change
+``natron_vca.toml``, ``-j 4``           the top of ``44f3716``                      SIGNOFF FAIL, 28 passed; failed:
+                                                                                    electrical (port_buffers); DRC 3 of 3 in
+                                                                                    7,256 s; setup +23.9 ps, hold +2.1 ps,
+                                                                                    234.9 mW
+``natron_vca_revision_b.toml``,         that top on revision B's views              SIGNOFF FAIL: design, bench, coverage,
+``-j 3``                                                                            mutants, gatesim, power and ir found no
+                                                                                    source copy (re-applied by a make of
+                                                                                    revision C as it started); electrical
+                                                                                    (port_buffers) as the base top
+``natron_vca_revision_c.toml``,         revision C on that top                      stopped at the end of the session: 25
+                                                                                    checks passed (equiv 6 of 6, rtl 6 of 6,
+                                                                                    frozen 7 of 7, bench 16 of 16, slack 36 of
+                                                                                    36), electrical failed on port_buffers;
+                                                                                    mutants and DRC had not ended
+``-j 5``
+======================================  ==========================================  ============================================
+
+The top's one failing item::
+
+   FAIL  electrical   12 of 13 items passed, 1263 s
+           fail port_buffers: 4 ports meet logic with no buffer or pad between: pix0_valid, pix1_valid, pix2_valid, pix3_valid
