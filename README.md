@@ -130,6 +130,9 @@ Open, each with its row in `signoff/pending`:
   revisions) has not passed from a clean checkout.
 - A pin without access point in an ECO leads to a second session of the
   stage. That path has not run yet.
+- `duplicates` finds the legalize-and-report blocks of
+  `flow/scripts/revision_c.tcl` repeated from `revision_b.tcl` and `eco.tcl`;
+  they are not yet shared procedures.
 - The top's stages are not repeatable across thread counts: the tree stage
   of the rebuild differed by 0.3 ps from the earlier top, and global route by
   52 ps. `scripts/signoff_all.sh` now pins every branch's threads.
