@@ -89,7 +89,12 @@ Applying
 build/revision_c/src``. The script copies ``Makefile``, ``rtl``, ``tb``,
 ``model``, ``tests``, ``doc``, ``designs``, ``constraints``, ``signoff`` and
 ``flow`` into the folder, applies the patches without fuzz and stops with an
-error naming the patch when one does not apply. The bench, the model tests and
+error naming the patch when one does not apply. The copy is made once for a
+given content of those files, the patches and the script: it is written under
+a temporary name into ``build/revision_b/src-KEY`` (KEY from the inputs'
+SHA-256 sums), moved in whole, and ``build/revision_b/src`` is a link to it,
+replaced in one rename, so that a sign-off run reading the copy never sees one
+being written. The bench, the model tests and
 the sign-off function checks then run from inside the copy, for example
 ``make model`` and ``make bench`` in ``build/revision_c/src``.
 

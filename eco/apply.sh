@@ -1,5 +1,11 @@
 #!/usr/bin/env bash
 # Patched copy of the sources for an ECO revision: eco/apply.sh b|c DEST
+#
+# The copy is made once for a given content of its inputs (the base files,
+# the patches and this script), in DEST-KEY beside DEST, written under a
+# temporary name and moved in whole. DEST is a link to it, replaced in one
+# rename, so that a run reading DEST sees either the earlier copy or the new
+# one, never a copy being written.
 set -euo pipefail
 
 root=$(cd "$(dirname "$0")/.." && pwd)
@@ -20,9 +26,33 @@ case "$1" in
     ;;
 esac
 
+items=(Makefile rtl tb model tests doc designs constraints signoff flow)
+key=$(cd "$root" && find "${items[@]}" eco/apply.sh "${revisions[@]/#/eco/}" -type f -not -path '*/__pycache__/*' -print0 |
+  sort -z | xargs -0 sha256sum | sha256sum | cut -c1-16)
+store="$dest-$key"
+mkdir -p "$(dirname "$dest")"
+
+point_dest() {
+  local link="$dest.link.$$"
+  ln -sfn "$(basename "$store")" "$link"
+  if [ -d "$dest" ] && [ ! -L "$dest" ]; then
+    rm -rf "$dest"
+  fi
+  mv -T "$link" "$dest"
+  echo "$dest -> $(basename "$store")"
+}
+
+if [ -f "$store/.complete" ]; then
+  echo "eco/apply.sh: the copy for this content is already made"
+  point_dest
+  exit 0
+fi
+final=$store
+dest="$store.new.$$"
+trap 'rm -rf "$dest"' EXIT
 rm -rf "$dest"
 mkdir -p "$dest"
-for item in Makefile rtl tb model tests doc designs constraints signoff flow; do
+for item in "${items[@]}"; do
   cp -a "$root/$item" "$dest/"
 done
 find "$dest" -name __pycache__ -type d -prune -exec rm -rf {} +
@@ -53,4 +83,18 @@ fi
   echo "eco/apply.sh: model/gen_cases.py failed, see $dest/gen_cases.log" >&2
   exit 1
 }
-echo "cases written by the patched generator into $dest/tests/cases"
+echo "cases written by the patched generator"
+
+# Move the finished copy in. Another run may have made the same copy meanwhile.
+touch "$dest/.complete"
+if ! mv -T "$dest" "$final" 2>/dev/null; then
+  if [ ! -f "$final/.complete" ]; then
+    echo "eco/apply.sh: cannot move the copy to $final" >&2
+    exit 1
+  fi
+fi
+trap - EXIT
+rm -rf "$dest"
+dest=${final%-"$key"}
+store=$final
+point_dest

@@ -19,6 +19,7 @@ $(REVISION_B)/stamps/src.sha: FORCE
 
 $(REVISION_B)/src/Makefile: $(REVISION_B)/stamps/src.sha
 	cd $(ROOT) && eco/apply.sh b $(REVISION_B)/src > $(REVISION_B)/apply.log 2>&1 || (cat $(REVISION_B)/apply.log; exit 1)
+	touch $@
 
 # The revision's files, for the hand-off and sign-off. The second make decides
 # what is out of date, so it is always asked.
@@ -55,6 +56,7 @@ $(REVISION_C)/stamps/src.sha: FORCE
 
 $(REVISION_C)/src/Makefile: $(REVISION_C)/stamps/src.sha
 	cd $(ROOT) && eco/apply.sh c $(REVISION_C)/src > $(REVISION_C)/apply.log 2>&1 || (cat $(REVISION_C)/apply.log; exit 1)
+	touch $@
 
 REVISION_C_FILES = $(addprefix $(REVISION_C)/natron_vca/,1_synth.v $(HANDOFF) 6_final.def)
 

@@ -12,6 +12,7 @@
 #      B's top (the base top on revision B's views) and its sign-off (3 jobs);
 #      revision C on revision B's top (4 threads) and its sign-off (4 jobs);
 #   4. the own checks of the routed levels.
+# Each verdict applies the release bars (--release) and records its figures.
 # A branch that fails stops only what depends on it. Logs are in build/.
 set -uo pipefail
 cd "$(dirname "$0")/.."
@@ -35,7 +36,7 @@ run() {
 verdict() {
   local name=$1 jobs=$2 config=$3
   echo "== signoff $name ($(date -u +%H:%M:%S))"
-  signoff run "$config" -j "$jobs" --record > "build/signoff_$name.log" 2>&1
+  signoff run "$config" -j "$jobs" --release --record > "build/signoff_$name.log" 2>&1
   tail -n 3 "build/signoff_$name.log"
   if ! tail -n 1 "build/signoff_$name.log" | grep -q '^SIGNOFF PASS'; then
     fail "signoff-$name"

@@ -208,3 +208,90 @@ proc reroute_nets {nets drc_report log_file access_file} {
   return [dict create nets [dict size $targets] added $added seconds $seconds \
     violations [drt::detailed_route_num_drvs] routed [design_is_routed] changed $changed]
 }
+
+# Steps that every ECO stage shares
+
+# Legalize the changed cells alone: every other placed cell is locked around
+# the detailed placement and placed again after it.
+proc legalize_changed {block changed} {
+  set held {}
+  foreach inst [$block getInsts] {
+    if {$inst ni $changed && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend held $inst
+    }
+  }
+  set_placement_padding -global -left 1 -right 1
+  detailed_placement
+  foreach inst $held {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+  global_connect
+}
+
+# Every net on a pin of the given cells, each once
+proc nets_of_insts {insts} {
+  set nets {}
+  foreach inst $insts {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && $net ni $nets} {
+        lappend nets $net
+      }
+    }
+  }
+  return $nets
+}
+
+# What a reroute (reroute_nets) left failing
+proc routing_failures {routing} {
+  set failures {}
+  if {![dict get $routing routed]} {
+    lappend failures "unrouted nets after detailed routing"
+  }
+  if {[dict get $routing violations] > 0} {
+    lappend failures "[dict get $routing violations] routing violations left"
+  }
+  return $failures
+}
+
+# The reroute's lines of a stage report
+proc put_routing_summary {channel routing} {
+  puts $channel [format "nets routed again %d, of them %d for pins without access point" \
+    [dict get $routing nets] [llength [dict get $routing added]]]
+  puts $channel "other nets whose wires the router changed [llength [dict get $routing changed]]"
+  puts $channel [format "router elapsed %.0f s, routing violations left %d" [dict get $routing seconds] [dict get $routing violations]]
+}
+
+proc put_rerouted_nets {channel nets routing} {
+  puts $channel "\nNets routed again"
+  foreach net $nets {
+    puts $channel [plain_name $net]
+  }
+  foreach name [dict get $routing added] {
+    puts $channel "$name (pin without access point)"
+  }
+}
+
+proc put_changed_and_failures {channel routing failures} {
+  foreach name [dict get $routing changed] {
+    puts $channel "router changed net $name"
+  }
+  foreach failure $failures {
+    puts $channel "FAILED: $failure"
+  }
+}
+
+# Timing of the written database in both modes. Extraction encodes the wires
+# anew, so it comes after write_db.
+proc timing_after {spef} {
+  define_process_corner -ext_model_index 0 X
+  read_parasitics $spef
+  set after {}
+  foreach mode {shift func} {
+    read_mode $mode
+    lappend after [timing_summary $mode]
+  }
+  return $after
+}

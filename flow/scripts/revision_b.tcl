@@ -320,22 +320,11 @@ for {set k 0} {$k < 2} {incr k} {
 set nets [lsort -unique $nets]
 
 # Legalize the new cells alone
-set held {}
 set places {}
 foreach inst [$block getInsts] {
   dict set places $inst [$inst getLocation]
-  if {$inst ni $changed && [$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend held $inst
-  }
 }
-set_placement_padding -global -left 1 -right 1
-detailed_placement
-foreach inst $held {
-  $inst setPlacementStatus PLACED
-}
-check_placement -verbose
-global_connect
+legalize_changed $block $changed
 
 set moved {}
 dict for {inst place} $places {
@@ -357,22 +346,14 @@ set failures {}
 if {[llength $moved]} {
   lappend failures "[llength $moved] base cells moved"
 }
-if {![dict get $routing routed]} {
-  lappend failures "unrouted nets after detailed routing"
-}
-if {[dict get $routing violations] > 0} {
-  lappend failures "[dict get $routing violations] routing violations left"
-}
+lappend failures {*}[routing_failures $routing]
 
 proc write_report {after} {
   set routing $::routing
   set channel [open $::build/5_3_eco.rpt w]
   puts $channel "revision B on $::base/5_3_eco.odb"
   puts $channel "cells added [llength $::added], removed [llength $::removed], resized 0, base cells moved [llength $::moved]"
-  puts $channel [format "nets routed again %d, of them %d for pins without access point" \
-    [dict get $routing nets] [llength [dict get $routing added]]]
-  puts $channel "other nets whose wires the router changed [llength [dict get $routing changed]]"
-  puts $channel [format "router elapsed %.0f s, routing violations left %d" [dict get $routing seconds] [dict get $routing violations]]
+  put_routing_summary $channel $routing
   puts $channel "\nTiming of the base on its extracted parasitics (6_final.spef)"
   puts $channel [join $::before \n]
   if {[llength $after]} {
@@ -385,19 +366,8 @@ proc write_report {after} {
   puts $channel [join $::removed \n]
   puts $channel "\nPlacement"
   puts $channel [join [concat $::placed $::moved] \n]
-  puts $channel "\nNets routed again"
-  foreach net $::nets {
-    puts $channel [plain_name $net]
-  }
-  foreach name [dict get $routing added] {
-    puts $channel "$name (pin without access point)"
-  }
-  foreach name [dict get $routing changed] {
-    puts $channel "router changed net $name"
-  }
-  foreach failure $::failures {
-    puts $channel "FAILED: $failure"
-  }
+  put_rerouted_nets $channel $::nets $routing
+  put_changed_and_failures $channel $routing $::failures
   close $channel
 }
 if {[llength $failures]} {
@@ -406,13 +376,7 @@ if {[llength $failures]} {
 }
 write_db $build/5_3_eco.odb
 
-# Timing after. Extraction encodes the wires anew, so it comes after write_db.
-define_process_corner -ext_model_index 0 X
-read_parasitics $build/5_3_eco_after.spef
-set after {}
-foreach mode {shift func} {
-  read_mode $mode
-  lappend after [timing_summary $mode]
-}
+# Timing after
+set after [timing_after $build/5_3_eco_after.spef]
 lappend after {*}[path_report $bank_bits {the bank nets}]
 write_report $after
