@@ -5,7 +5,7 @@
 # and stamps serve it unchanged. Only its synthesis, of the patched sources,
 # and its ECO stage have rules of their own.
 
-.PHONY: revision-b revision-b-top eco-count-b revision-c eco-count-c
+.PHONY: revision-b revision-b-top eco-count-b revision-c eco-count-c power-grid power-grid-fault
 
 ifeq ($(REVISION),)
 
@@ -70,6 +70,33 @@ eco-count-c: revision-c
 	cd $(ROOT) && LEVEL=natron_vca BASE_DB=$(TOP)/6_final.odb REVISION_DB=$(REVISION_C)/natron_vca/6_final.odb \
 	  openroad -no_init -exit scripts/eco_count.tcl > $(REVISION_C)/natron_vca/eco_count.log 2>&1; \
 	  status=$$?; cat $(REVISION_C)/natron_vca/eco_count.log; exit $$status
+
+# The specification freezes the power grid for the revisions, which sign-off's
+# [frozen] check does not hold: every supply shape of each revision's final
+# database equals its start database's (the start that its sign-off
+# configuration names). Reads built databases only and builds nothing.
+POWER_GRID = cd $(ROOT) && LEVEL=$(1) START_DB=$(2) REVISION_DB=$(3) \
+  openroad -no_init -exit -threads 1 scripts/power_grid.tcl > $(4) 2>&1; status=$$?; cat $(4); exit $$status
+
+power-grid:
+	$(call POWER_GRID,vca_stripe,$(STRIPE)/5_3_eco.odb,$(REVISION_B)/vca_stripe/6_final.odb,$(REVISION_B)/vca_stripe/power_grid.log)
+	$(call POWER_GRID,natron_vca,$(TOP)/5_3_eco.odb,$(REVISION_B)/natron_vca/6_final.odb,$(REVISION_B)/natron_vca/power_grid.log)
+	$(call POWER_GRID,natron_vca,$(REVISION_B)/natron_vca/5_3_eco.odb,$(REVISION_C)/natron_vca/6_final.odb,$(REVISION_C)/natron_vca/power_grid.log)
+
+# The check seen to fail: revision C's final database with one strap taken out
+power-grid-fault:
+	mkdir -p $(BUILD)/power_grid_fault
+	cd $(ROOT) && IN_DB=$(REVISION_C)/natron_vca/6_final.odb OUT_DB=$(BUILD)/power_grid_fault/spoiled.odb \
+	  openroad -no_init -exit -threads 1 scripts/power_grid_spoil.tcl > $(BUILD)/power_grid_fault/spoil.log 2>&1 || \
+	  (cat $(BUILD)/power_grid_fault/spoil.log; exit 1)
+	@if cd $(ROOT) && LEVEL=natron_vca START_DB=$(REVISION_B)/natron_vca/5_3_eco.odb REVISION_DB=$(BUILD)/power_grid_fault/spoiled.odb \
+	  openroad -no_init -exit -threads 1 scripts/power_grid.tcl > $(BUILD)/power_grid_fault/check.log 2>&1; then \
+	  cat $(BUILD)/power_grid_fault/check.log; echo "power-grid-fault: the check passed a grid with a strap taken out"; exit 1; \
+	else \
+	  grep -E 'taken out' $(BUILD)/power_grid_fault/spoil.log; grep -E 'missing|FAIL' $(BUILD)/power_grid_fault/check.log; \
+	  grep -q '^power grid: FAIL' $(BUILD)/power_grid_fault/check.log || (echo "power-grid-fault: the check stopped before comparing"; exit 1); \
+	  echo "power-grid-fault: the check failed on the spoiled grid, as it must"; \
+	fi
 
 else ifeq ($(REVISION),b)
 

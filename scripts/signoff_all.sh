@@ -11,7 +11,7 @@
 #      same partition against revision C's sources (3 jobs each); revision
 #      B's top (the base top on revision B's views) and its sign-off (3 jobs);
 #      revision C on revision B's top (4 threads) and its sign-off (4 jobs);
-#   4. the own checks of the routed levels.
+#   4. the own checks of the routed levels and of the revisions.
 # Each verdict applies the release bars (--release) and records its figures.
 # A branch that fails stops only what depends on it. Logs are in build/.
 set -uo pipefail
@@ -122,6 +122,11 @@ if [ -f build/revision_c/natron_vca/6_final.v ]; then
 else
   fail scan-shift-revision-c
 fi
+
+# the revisions' power grid equals their start's (sign-off's [frozen] does
+# not hold it), and the check fails on a grid with a strap taken out
+run power-grid make -C flow power-grid
+run power-grid-fault make -C flow power-grid-fault
 
 echo
 if [ -s "$failed_file" ]; then
