@@ -101,3 +101,19 @@ $(foreach revision,$(HANDOFF_REVISIONS),$(foreach level,$(HANDOFF_LEVELS), \
     $(eval $(call copy_rule,$(HANDOFF_ROOT)/$(revision)/$(level)/$(level).$(suffix),$(HANDOFF_FROM_$(revision)_$(level))/6_final.$(suffix)))) \
   $(foreach view,$(foreach corner,$(VIEW_CORNERS),$(level)_$(corner).lib) $(foreach mode,$(HANDOFF_MODES),$(level)_$(mode).sdc), \
     $(eval $(call copy_rule,$(HANDOFF_ROOT)/$(revision)/$(level)/$(view),$(HANDOFF_FROM_$(revision)_$(level))/$(view))))))
+
+# Each hand-off folder read back in plain OpenSTA (scripts/handoff_readback.tcl):
+# setup at SS and hold at FF in mode func, to compare with sign-off's slack
+.PHONY: handoff-readback
+handoff-readback:
+	@mkdir -p $(HANDOFF_ROOT)/logs
+	@cd $(ROOT) && status=0; \
+	for revision in $(HANDOFF_REVISIONS); do for level in $(HANDOFF_LEVELS); do for corner in slow fast; do \
+	  log=$(HANDOFF_ROOT)/logs/readback_$${revision}_$${level}_$${corner}.log; \
+	  if HANDOFF=$(HANDOFF_ROOT)/$$revision/$$level LEVEL=$$level CORNER=$$corner MODE=func PLATFORM_DIR=$(PLATFORM_DIR) \
+	    sta -no_init -exit scripts/handoff_readback.tcl > $$log 2>&1; then \
+	    echo "$$revision $$level $$corner: $$(grep -E '^worst (setup|hold) slack' $$log | tr '\n' ' ')"; \
+	  else \
+	    echo "$$revision $$level $$corner: FAILED, see $$log"; tail -3 $$log; status=1; \
+	  fi; \
+	done; done; done; exit $$status
