@@ -12,7 +12,10 @@
 #      B's top (the base top on revision B's views) and its sign-off (3 jobs);
 #      revision C on revision B's top (4 threads) and its sign-off (4 jobs);
 #   4. the own checks of the routed levels and of the revisions.
-# Each verdict applies the release bars (--release) and records its figures.
+# Each verdict applies the release bars (--release), which compare the run's
+# main figures with runs/signoff.csv. signoff refuses --record in such a run,
+# so a level whose figures are new or have moved is recorded first in a run of
+# its own (signoff run signoff/NAME.toml --record) and the file committed.
 # A branch that fails stops only what depends on it. Logs are in build/.
 set -uo pipefail
 cd "$(dirname "$0")/.."
@@ -36,7 +39,7 @@ run() {
 verdict() {
   local name=$1 jobs=$2 config=$3
   echo "== signoff $name ($(date -u +%H:%M:%S))"
-  signoff run "$config" -j "$jobs" --release --record > "build/signoff_$name.log" 2>&1
+  signoff run "$config" -j "$jobs" --release > "build/signoff_$name.log" 2>&1
   tail -n 3 "build/signoff_$name.log"
   if ! tail -n 1 "build/signoff_$name.log" | grep -q '^SIGNOFF PASS'; then
     fail "signoff-$name"
