@@ -9,8 +9,9 @@
 #      and revision B on the routed partition (4 threads);
 #   3. the top's sign-off (4 jobs); revision B's partition sign-off, then the
 #      same partition against revision C's sources (3 jobs each); revision
-#      B's top (the base top on revision B's views) and its sign-off (3 jobs);
-#      revision C on revision B's top (4 threads) and its sign-off (4 jobs);
+#      B's top (the base top on revision B's views) and revision C on it
+#      (4 threads); once the top's sign-off has ended, the sign-off of both
+#      revisions' tops (3 and 4 jobs);
 #   4. the own checks of the routed levels and of the revisions.
 # Each verdict applies the release bars (--release), which compare the run's
 # main figures with runs/signoff.csv. signoff refuses --record in such a run,
@@ -70,10 +71,16 @@ if [ $stripe_ok -eq 0 ]; then
   wait $revision_b_pid
   revision_b_ok=$?
 
-  # 3. sign-off of each level of each revision, and revision C
+  # 3. sign-off of each level of each revision, and revision C. Memory sets
+  # the order: a top's sign-off run peaks near 17 GB and revision C's router
+  # near 15 GB, of 48. So revision C is built beside the base top's sign-off
+  # and the partitions' (about 5 GB each), and the revisions' tops are
+  # signed off together once the base top's run has ended.
+  top_verdict_pid=""
   if [ $top_ok -eq 0 ]; then
     verdict natron_vca 4 signoff/natron_vca.toml &
-    pids+=($!)
+    top_verdict_pid=$!
+    pids+=($top_verdict_pid)
   else
     fail natron_vca
   fi
@@ -87,17 +94,28 @@ if [ $stripe_ok -eq 0 ]; then
   else
     fail vca_stripe_revision_b
   fi
+  revision_b_top_ok=1
+  revision_c_ok=1
   if [ $top_ok -eq 0 ] && [ $revision_b_ok -eq 0 ] && run revision-b-top make -C flow revision-b-top NUM_CORES=4; then
+    revision_b_top_ok=0
+    if run revision-c make -C flow revision-c NUM_CORES=4 && run eco-count-c make -C flow eco-count-c; then
+      revision_c_ok=0
+    fi
+  fi
+  if [ -n "$top_verdict_pid" ]; then
+    wait "$top_verdict_pid"
+  fi
+  if [ $revision_b_top_ok -eq 0 ]; then
     verdict natron_vca_revision_b 3 signoff/natron_vca_revision_b.toml &
     pids+=($!)
-    if run revision-c make -C flow revision-c NUM_CORES=4; then
-      run eco-count-c make -C flow eco-count-c
-      verdict natron_vca_revision_c 4 signoff/natron_vca_revision_c.toml
-    else
-      fail natron_vca_revision_c
-    fi
   else
     fail natron_vca_revision_b
+  fi
+  if [ $revision_c_ok -eq 0 ]; then
+    verdict natron_vca_revision_c 4 signoff/natron_vca_revision_c.toml &
+    pids+=($!)
+  else
+    fail natron_vca_revision_c
   fi
   for pid in "${pids[@]}"; do
     wait "$pid"
