@@ -8,12 +8,11 @@ The column PLL sits in a 35 x 35 um keep-out in the block's northeast corner
 and drives ``clk`` at the pin just south of it. These notes are for the
 engineer who places the block on the chip and times and checks it there.
 
-The partition is signed off on flow ``6bd2cd9`` (``runs/signoff_runs.rst``).
-The top is being rebuilt on that partition and has no routed database yet,
-so every top figure below comes from the earlier routed top of flow
-``3277241`` and is labelled as such. The top's outline, keep-out and pins
-come from the same floorplan stage in both, and its signal pins were found
-identical in the rebuild's floorplan (``runs/handoff.rst``).
+Every figure below comes from the release build, one ``make signoff`` of
+commit ``d4d822f`` from an empty build folder (``runs/release.rst``), unless
+it names another run. Its partition database is byte for byte the one of
+flow ``6bd2cd9`` (SHA-256 ``8386d87a...``), so the partition's figures of
+that flow still hold.
 
 Hand-off views
 --------------
@@ -61,8 +60,10 @@ every exception. Each port delay names a register clock pin inside the block
 as its ``-reference_pin`` (see Port budgets), so the files are read with the
 block's netlist and SPEF. Read back in OpenSTA with the kit's SS libraries,
 the partition's ``func`` file gives the worst setup slack of its sign-off
-run (+42.4 ps), and the earlier top's gives the flow's own extracted figures
-(-1.9 ps setup, -3.9 ps hold, ``runs/handoff.rst``).
+run (+42.4 ps setup at SS, +2.5 ps hold at FF), and the top's gives +17.1 ps
+setup at SS and +0.4 ps hold at FF, the flow's own extracted figures for the
+top (``scripts/handoff_readback.tcl`` on the release build's hand-off,
+``runs/release.rst``).
 
 The manifest's database hash is the one that a sign-off report lists among
 its inputs, so a hand-off folder can be matched to the run that signed it
@@ -77,8 +78,7 @@ Bit 0 of a bus is its southernmost pin on the east and west edges, and its
 easternmost on the south edge. Positions are pin centers, from the block's
 southwest corner.
 
-``natron_vca``, 361 signal pins, from its LEF of flow ``3277241`` and the
-same in the rebuild's floorplan:
+``natron_vca``, 361 signal pins, from its hand-off LEF of the release build:
 
 ==============================================  =====  ============  =====  ======================
 pins                                            count  edge          layer  position (um)
@@ -150,16 +150,15 @@ part of it.
 =========================  ==============  ==============  =======================================
 level                      VDD             VSS             run
 =========================  ==============  ==============  =======================================
-``vca_stripe``             0.70%           0.74%           sign-off run on flow ``6bd2cd9``
-``natron_vca`` (earlier)   1.81%           1.82%           sign-off run on flow ``3277241``
-sum (earlier)              2.52%           2.56%           ``make ir-drop-share`` on the runs of
-                                                           flows ``bd52297`` and ``3277241``
+``vca_stripe``             0.70%           0.74%           sign-off run on the release build
+``natron_vca``             1.81%           1.82%           sign-off run on the release build
+sum                        2.52%           2.56%           ``make ir-drop-share`` on those runs
 =========================  ==============  ==============  =======================================
 
 Power comes from the sign-off power analysis at the activity of the bench's
-sustained workload. It is 53.9 mW for one partition (flow ``6bd2cd9``,
-``runs/signoff.csv``) and was 235.2 mW for the earlier top with its four
-partitions (flow ``3277241``). The SRAMs have no power model in the kit, so
+sustained workload. It is 53.9 mW for one partition and 234.8 mW for the
+top with its four partitions (sign-off runs on the release build,
+``runs/release.rst``). The SRAMs have no power model in the kit, so
 the analysis takes the specification's figures per instance, from
 ``signoff/vca_stripe.limits.toml`` and ``signoff/natron_vca.limits.toml``:
 
@@ -181,7 +180,8 @@ The northeast corner from x = 236.30 to 271.30 um and y = 372.16 to
 407.16 um holds no instance of ours and no wire or via on M1 to M7. The
 floorplan stage places a hard placement blockage and routing obstructions on
 M1 to M7 there and cuts the rows short 2 um west of it, and the layout check
-found nothing in it on the earlier routed top (``scripts/check_layout.tcl``).
+found nothing in it on the release build's top (``scripts/check_layout.tcl``,
+55 checks, none missed).
 The top's LEF leaves the corner free of obstructions on every layer, so the
 PLL abstract can be placed and routed there. The kit's technology LEF defines
 no overlap layer, so the outline in the LEF stays the full rectangle, and
@@ -216,10 +216,10 @@ clock pin                                   SS        TT        FF        run
                                                                           (``vca_stripe_CORNER.latency``)
 ``vca_stripe/clk``, earliest to latest      197.7 to  153.6 to  127.6 to  the same views' clock tree
                                             244.4     191.1     160.4     path
-``natron_vca/clk``, mean (earlier)          486.2     367.7     300.4     views of the top of flow
-                                                                          ``3277241`` (``runs/handoff.rst``)
-``natron_vca/ring_clk``, earliest to        101.2 to  76.6 to   62.3 to   the same views' clock tree
-latest (earlier)                            117.8     89.5      73.4      path
+``natron_vca/clk``, mean                    465.1     352.2     288.1     views of the release build's top
+                                                                          (``natron_vca_CORNER.latency``)
+``natron_vca/ring_clk``, earliest to        99.9 to   76.0 to   62.1 to   the same views' clock tree
+latest                                      117.1     89.3      73.5      path
 ==========================================  ========  ========  ========  ================================
 
 All figures are in ps. With the SDC's ``BUFx2`` driving cell on the clock
@@ -228,10 +228,10 @@ FF, with a spread of 34.0, 28.3 and 26.3 ps across its 7,220 registers and
 a worst leaf slew of 29.0 ps at SS (``scripts/clock_report.tcl`` on flow
 ``6bd2cd9``, ``runs/stripe_closure.rst``). Inside the top, each partition's
 clock pin is placed by the top's tree so that the partition's registers lie
-25 ps ahead of the top's own. In the rebuild's global-route estimate they
-came out 34.2, 30.9, 14.1 and 33.6 ps ahead for ``u_stripe0`` to
-``u_stripe3`` (``runs/top_rebuild.rst``). The rebuilt top's own insertion
-delay is not yet measured.
+25 ps ahead of the top's own. On the release build's routed top at SS the
+partitions' earliest registers lie 40.4 to 46.4 ps and their latest 0.3 to
+6.3 ps from the mean of the top's own (494.5 ps with the SDC's driving cell,
+leaf slew at most 28.8 ps; ``make clock-report``, ``runs/release.rst``).
 
 Port budgets
 ------------
@@ -319,16 +319,17 @@ and ``scan_out[19:0]`` at the south edge:
 chains      owner             clock        flops   output     run
 ==========  ================  ===========  ======  =========  ======================================
 0 to 3      ``u_stripe0``     clk          1,805   inverted   scan shift simulation of the partition
-4 to 7      ``u_stripe1``     clk          1,805   inverted   netlist of flow ``6bd2cd9``
-8 to 11     ``u_stripe2``     clk          1,805   inverted   (``runs/handoff.rst``)
+4 to 7      ``u_stripe1``     clk          1,805   inverted   netlist of the release build
+8 to 11     ``u_stripe2``     clk          1,805   inverted
 12 to 15    ``u_stripe3``     clk          1,805   inverted
-16          top               clk          1,010   upright    scan shift simulation of the earlier
-17, 18      top               clk          1,011   inverted   top (flows ``bd52297`` and
-19          top               ring_clk     847     inverted   ``3277241``)
+16          top               clk          1,010   upright    scan shift simulation of the release
+17, 18      top               clk          1,011   inverted   build's top netlist
+19          top               ring_clk     847     inverted
 ==========  ================  ===========  ======  =========  ======================================
 
 Chain ``4S + i`` runs through ``scan_in[i]`` and ``scan_out[i]`` of
-``u_stripeS``. The top's own chains on the rebuilt top are not yet traced.
+``u_stripeS``. In revision C, chain 18 has 1,012 flops (upright) and chain
+19 has 849 (inverted).
 The earlier partition had 1,807 flops a chain, and the present one 1,805
 because its chains are taken in clock-leaf order after the tree
 (``runs/stripe_closure.rst``). No chain ends on a synchronizer's first
