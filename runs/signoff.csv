@@ -17,6 +17,44 @@ natron_vca,setup_slack_ns,0.02385
 natron_vca,synth_cells,22295
 natron_vca,timed_endpoints,17280
 natron_vca,wire_length_um,215912
+natron_vca_revision_b,bench_clustered_pixels_per_cycle,12.564
+natron_vca_revision_b,bench_cycles,49629
+natron_vca_revision_b,bench_dense_pixels_per_cycle,16
+natron_vca_revision_b,bench_pixels_per_cycle,16
+natron_vca_revision_b,bench_window_end_ns,79565.6
+natron_vca_revision_b,bench_window_start_ns,71840.6
+natron_vca_revision_b,cell_area_um2,3463.25
+natron_vca_revision_b,core_area_um2,109000
+natron_vca_revision_b,die_area_um2,110461
+natron_vca_revision_b,excepted_endpoints,1628
+natron_vca_revision_b,exceptions,7
+natron_vca_revision_b,hold_slack_ns,0.000398
+natron_vca_revision_b,max_delays_ns,0.943
+natron_vca_revision_b,period_ns,0.943
+natron_vca_revision_b,power_mw,234.846
+natron_vca_revision_b,setup_slack_ns,0.016173
+natron_vca_revision_b,synth_cells,22295
+natron_vca_revision_b,timed_endpoints,17280
+natron_vca_revision_b,wire_length_um,215949
+natron_vca_revision_c,bench_clustered_pixels_per_cycle,12.564
+natron_vca_revision_c,bench_cycles,49629
+natron_vca_revision_c,bench_dense_pixels_per_cycle,16
+natron_vca_revision_c,bench_pixels_per_cycle,16
+natron_vca_revision_c,bench_window_end_ns,79565.6
+natron_vca_revision_c,bench_window_start_ns,71840.6
+natron_vca_revision_c,cell_area_um2,3466.03
+natron_vca_revision_c,core_area_um2,109000
+natron_vca_revision_c,die_area_um2,110461
+natron_vca_revision_c,excepted_endpoints,1632
+natron_vca_revision_c,exceptions,7
+natron_vca_revision_c,hold_slack_ns,0.000424
+natron_vca_revision_c,max_delays_ns,0.943
+natron_vca_revision_c,period_ns,0.943
+natron_vca_revision_c,power_mw,234.85
+natron_vca_revision_c,setup_slack_ns,0.016265
+natron_vca_revision_c,synth_cells,22282
+natron_vca_revision_c,timed_endpoints,17292
+natron_vca_revision_c,wire_length_um,216584
 vca_stripe,bench_cycles,49629
 vca_stripe,bench_dense_pixels_per_cycle,16
 vca_stripe,bench_pixels_per_cycle,16

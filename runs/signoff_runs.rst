@@ -177,3 +177,28 @@ The top's one failing item::
 
    FAIL  electrical   12 of 13 items passed, 1263 s
            fail port_buffers: 4 ports meet logic with no buffer or pad between: pix0_valid, pix1_valid, pix2_valid, pix3_valid
+
+Release build
+-------------
+
+On the release build of ``d4d822f`` (``release.rst``, which has each run's
+last lines). The partitions and the base top ran with ``--release``, which
+compares their figures with ``signoff.csv``; the revisions' tops, which had
+no figures on record, ran with ``--record``.
+
+======================================  ============================================
+configuration                           verdict
+======================================  ============================================
+``vca_stripe.toml``, ``-j 4``           SIGNOFF PASS, 29 passed, release bars
+``natron_vca.toml``, ``-j 4``           SIGNOFF PASS, 30 passed, release bars;
+                                        setup +16.2 ps, hold +0.4 ps, 234.8 mW,
+                                        DRC 3 of 3 in 7,722 s
+``vca_stripe_revision_b.toml``,         SIGNOFF PASS, 30 passed, release bars
+``-j 3``
+``vca_stripe_revision_c.toml``,         SIGNOFF PASS, 30 passed, release bars
+``-j 3``
+``natron_vca_revision_b.toml``,         not finished: 28 checks passed and none failed (equiv, frozen, LVS, slack, electrical, bench, gatesim among them); mutants and DRC still running when this was landed
+``-j 3``, ``--record``
+``natron_vca_revision_c.toml``,         **SIGNOFF PASS**, 30 passed, `--record` (its first run; no release bars)
+``-j 4``, ``--record``
+======================================  ============================================

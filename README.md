@@ -1,5 +1,7 @@
 # Natron-VCA
 
+<img src="runs/natron_vca_route.png" alt="routed top level, release build" width="200" align="right">
+
 Natron-VCA is the voltage-contrast contact analyzer of an e-beam inspection
 image computer, in ASAP7 at 1.06 GHz. Four stripe partitions (`vca_stripe`)
 each take one detector stripe at 4 pixels per cycle, align the image to the
@@ -7,72 +9,63 @@ layout cell map and add up gray value and pixel count for every contact. The
 top (`natron_vca`) tracks the alignment offset from all four stripes,
 classifies each finished contact against its class mean and streams open and
 short candidates to defect review. The specification is `doc/spec.rst`, the
-ports and registers `doc/interface.rst`, the floorplan `doc/floorplan.rst`
-and the review of the plan `doc/design_review.rst`.
+ports and registers `doc/interface.rst`, the floorplan `doc/floorplan.rst`,
+the integration notes `doc/integration.rst` and the review of the plan
+`doc/design_review.rst`. The picture is the routed top of the release build
+(partitions black, the top's own logic coloured by unit); the partition's is
+`runs/vca_stripe_route.png`.
 
-<img src="runs/natron_vca_route.png" alt="routed top level" width="240">
-<img src="runs/vca_stripe_route.png" alt="routed partition" width="480">
+**State: release 1.0 is not made yet. On one `make signoff` of commit
+`d4d822f` from an empty build folder, the partition of the base and of both
+revisions and the base top say SIGNOFF PASS with the release bars
+(`--release`); revision C's top says SIGNOFF PASS in its first run, which recorded its figures (`--record`, since a release run compares with figures on record and there were none), and revision B's top had passed every check that had ended, 28 and none failed, with its DRC still running when this was landed. Every own check passes on that build.**
 
-**State: the partition is signed off (SIGNOFF PASS) for the base and for
-revisions B and C on this session's build; the top is not: its rebuild fails
-one sign-off item, `electrical: port_buffers`, for which a fix is committed
-and tried through placement but not yet built; release 1.0 is not made.**
-
-This machine held no earlier build, so `make signoff` was started from an
-empty build folder on commit `82f4423` (`runs/clean_rebuild.rst`). It rebuilt
-the partition exactly as before (39,345 cells after global route, setup
-+42.4 ps, hold +2.5 ps) and revision B on it (the same 8 cells in and 8
-out). Its top missed setup by 36.5 ps at global route, because timing repair
-had taken the channel chain of `pix0_valid` apart. The chain's cells were
-then made `dont_touch` in BUFx12f SLVT, and the top was rebuilt from its
-placement on commit `44f3716` in the same build folder: +10.5 ps at global
-route, +24.8 ps setup and +2.1 ps hold after routing, 0 routing violations.
-Its sign-off run then failed only on `port_buffers`: `buffer_ports` leaves a
-port alone when a `dont_touch` cell hangs on it (RSZ-0085), so `pix0_valid`
-to `pix3_valid` met the chain with no buffer. Commit `adc5d72` gives each of
-those ports a buffer of its own in the placement hook; its placement was run
-(setup +12.1 ps) but the top has not been routed or signed off on it.
+The run's script gave each verdict both `--release` and `--record`, which
+`signoff` refuses, so every verdict stopped at once; the flows went on, and
+the sign-off runs were then made by hand from the same clone and build
+folder (`runs/release.rst`). Revision C's ECO was killed for lack of memory
+beside three sign-off runs and was run again in the same folder. Both faults
+of the script are mended (`343181e`, `f497302`), but the mended script has
+not yet run from start to end.
 
 The RTL is frozen at `aec2f53` with the outline (specification, section RTL
-freeze and outline). The frozen base for the revisions is this build's
-partition (as flow `6bd2cd9`) and top (`44f3716`), `build/LEVEL/5_3_eco.odb`;
-once the top is rebuilt on `adc5d72`, revision C has to be made again on it.
+freeze and outline). The frozen base of the revisions is the release build's
+partition and top, `build/LEVEL/5_3_eco.odb` of `d4d822f`; the partition is
+byte for byte the one of flow `6bd2cd9`.
 
 ## Targets
 
-Figures are from the runs named; `runs/runs.rst` has the table of runs and a
-record of each run that decided something, `runs/clean_rebuild.rst` the
-rebuild of this session. Sign-off figures come from `signoff run
-signoff/NAME.toml --record` (figures in `runs/signoff.csv`): the partition's
-from the run of the empty-folder rebuild (`82f4423`), the top's from its run
-on the rebuilt top of `44f3716`.
+Every figure is from the release build: `make signoff` on commit `d4d822f`
+from an empty build folder, and the sign-off runs on that build
+(`runs/release.rst`). Sign-off figures are in `runs/signoff.csv`; the base top's rows there are the last build's, which the release run's record check found within 2% of these.
 
-| target | limit | measured | run, commit | state |
+| target | limit | measured on the release build | source | state |
 |---|---|---|---|---|
-| core clock | 1.06 GHz (0.943 ns), SS, 5% OCV, 28 ps | partition setup +42.4 ps; top +23.9 ps | sign-off runs, `82f4423` and `44f3716` | met |
-| ring clock | 125 MHz | no ring_clk path misses | top's sign-off run, `44f3716` | met |
-| hold | 8 ps, SS, TT and FF | partition +2.5 ps; top +2.1 ps | sign-off runs, `82f4423` and `44f3716` | met |
-| clock-pin slew | 60 ps at TT | both levels pass; worst leaf slew at SS 25.0 ps (partition) and 29.0 ps (top) | sign-off runs; `make clock-report`, `44f3716` | met |
+| core clock | 1.06 GHz (0.943 ns), SS, 5% OCV, 28 ps | partition setup +42.4 ps; top +16.2 ps; revisions B and C: see Sign-off runs | sign-off runs | met |
+| ring clock | 125 MHz | no ring_clk path misses | top's sign-off run | met |
+| hold | 8 ps, SS, TT and FF | partition +2.5 ps; top +0.4 ps (FF) | sign-off runs | met |
+| clock-pin slew | 60 ps at TT | both levels pass; worst leaf slew at SS 25.0 ps (partition) and 28.8 ps (top) | sign-off runs; `make clock-report` | met |
 | throughput | 16 pixels per cycle | 16.000 (workload), 16.000 (dense map of DR-9) | bench `test=workload`, `test=dense`, sign-off runs | met in RTL and gate simulation |
-| power | analysis at the specified macro powers | 53.9 mW a partition; 234.9 mW in all | sign-off runs, `82f4423` and `44f3716` | measured |
-| drift loop | at most 20 cycles | 18 | `tests/drift_loop/run.sh`, `44f3716` | met in RTL simulation |
+| power | analysis at the specified macro powers | 53.9 mW a partition; 234.8 mW in all | sign-off runs | measured |
+| drift loop | at most 20 cycles | 18 | `tests/drift_loop/run.sh` | met in RTL simulation |
 | accumulator read-modify-write | one cycle | one cycle with whole-word forwarding | bench `test=hazards`; accumulator unit test | met in RTL simulation |
-| partition size | about 26,000 cells | 33,089 synthesized, 39,345 with taps, tree and repair after global route (`N_SHIFT` = 9) | `runs/sizing.rst`, `runs/clean_rebuild.rst` | over; see below |
-| top's own logic | about 14,000 cells | 22,308 synthesized | `runs/sizing.rst` | over; see below |
-| partition utilization | 46% | 46.0% at placement in the frozen core, 48% routed (hold cells) | `scripts/check_floorplan.tcl`, `44f3716` | met at placement |
+| partition size | about 26,000 cells | 33,089 synthesized, 39,345 with taps, tree and repair after global route (`N_SHIFT` = 9) | `runs/sizing.rst`, `5_1_grt.rpt` | over; see below |
+| top's own logic | about 14,000 cells | 22,295 synthesized, 31,038 after global route | top's sign-off run, `5_1_grt.rpt` | over; see below |
+| partition utilization | 46% | 46.0% at placement in the frozen core, 48.3% routed (hold cells) | `scripts/check_floorplan.tcl`, sign-off run | met at placement |
 | outline | about 3:2 | die 271.30 x 407.16 um (110,463 um2, 1.50), partition 206.28 x 91.26 um | `scripts/check_floorplan.tcl` | fixed at RTL freeze |
 | channels | at most 12 um | 10 um | `scripts/check_floorplan.tcl` | met |
-| PLL keep-out | 35 x 35 um, no instance or routing | no instance, wire or via in it | `scripts/check_layout.tcl` on the routed top of `44f3716` | met |
-| SLVT share | at most 28% of cells | 0.1% of the whole design's 166,877 cells (partition 0.0%) | `scripts/check_layout.tcl` on both routed levels, `44f3716` | met |
+| PLL keep-out | 35 x 35 um, no instance or routing | no instance, wire or via in it | `scripts/check_layout.tcl` | met |
+| SLVT share | at most 28% of cells | 0.1% of the whole design's 166,883 cells (partition 0.0%) | `scripts/check_layout.tcl` | met |
 | static IR drop | 3% per rail (1.0% partition, 2.0% top) | partition 0.70% (VDD) and 0.74% (VSS); top 1.81% and 1.82%; sum 2.52% and 2.56% | sign-off runs, `scripts/ir_drop_share.py` | met |
-| DRC, LVS | kit deck clean | DRC and LVS pass at both levels (LVS traces metal to the cells' pins, since the kit has no LVS deck) | sign-off runs, `82f4423` and `44f3716` | met |
-| scan | every chain shifts | partition 4 x 1,805 flops; top 16 x 1,805 + 1,010 + 1,011 + 1,011 + 847; revision C's top 1,012 and 849 in its last two chains | `tests/scan_shift/run.sh` on the final netlists, `44f3716` | met |
-| flat timing | hierarchy timed flat | flat setup +19.9 ps (SS), hold +14.2 ps (SS) and +2.1 ps (FF) | `scripts/flat_timing.tcl` on both sign-off runs, top of `44f3716` | met |
-| mutants | 26 of 30, 14 of 20 control | partition 29 of 30; top mutants item passed (2 of 2); control passes | sign-off runs, `runs/mutants.rst` | met |
+| DRC, LVS | kit deck clean | DRC and LVS pass at both levels of the base and of both revisions (LVS traces metal to the cells' pins, since the kit has no LVS deck) | sign-off runs | met (revision B's top: LVS passed, DRC not finished) |
+| scan | every chain shifts | partition 4 x 1,805 flops; top 16 x 1,805 + 1,010 + 1,011 + 1,011 + 847; revision C's top 1,012 and 849 in its last two chains | `tests/scan_shift/run.sh` on the final netlists | met |
+| flat timing | hierarchy timed flat | flat setup +20.4 ps (SS), hold +14.7 ps (SS) and +0.4 ps (FF) | `scripts/flat_timing.tcl` | met |
+| mutants | 26 of 30, 14 of 20 control | partition 29 of 30; top 26 of 30, control 17 of 20 | sign-off runs, `runs/mutants.rst` | met |
 | coverage | 90% lines and branches | 100% lines and branches at both levels | sign-off runs | met |
 | ECO cells, revision B | at most 300 in the partition | 8 added, 8 removed, 0 resized or moved | `make -C flow eco-count-b` | met |
 | ECO cells, revision C | at most 200 at the top | 21 added, 0 removed, resized or moved | `make -C flow eco-count-c` | met |
-| bank-select slack, revision B | report it | +102.4 ps into `slot_bank`; +586.8 ps through the bank select (base +613.5) | `5_3_eco.rpt` of revision B | measured |
+| frozen power grid, revisions | no change | every supply shape equal: 45,813 in revision B's partition, 88,323 in each revision's top | `make -C flow power-grid` | met |
+| bank-select slack, revision B | at least 100 ps (design review, DR-10) | +102.4 ps into `slot_bank` after the ECO (+103.1 before); +586.8 ps through the bank select (+613.5 before) | `5_3_eco.rpt` of revision B | met |
 | clustered contacts, revision B | 16 pixels per cycle | 12.564 (base 12.213); a conflict-free map still gives 16.000 | revision B's bench, `eco/README.rst` | missed; see below |
 
 The sizing parameter `N_SHIFT` was set to 9, the value that brings both levels
@@ -81,16 +74,22 @@ nearest their planned counts, and both are still above them
 
 ## Sign-off runs
 
-The runs and their failing items are in `runs/signoff_runs.rst`.
+All on the release build of `d4d822f` (`runs/release.rst`); figures in
+`runs/signoff.csv`. Every verdict is the configuration's only completed full run on
+that build; runs stopped for lack of memory are listed in `runs/release.rst`.
 
-| level | verdict | failed checks | run |
-|---|---|---|---|
-| `vca_stripe` | **SIGNOFF PASS**, 27 passed (lock N/A: the clone did not lie beside the lock when it began; `--only lock` passed later) | none | empty-folder rebuild, `82f4423` |
-| `natron_vca` | SIGNOFF FAIL, 28 passed | `electrical` (`port_buffers`) | top of `44f3716` |
-| `vca_stripe_revision_b` | **SIGNOFF PASS**, 29 passed | none | empty-folder rebuild, `82f4423` |
-| `natron_vca_revision_b` | SIGNOFF FAIL | `design`, `bench`, `coverage`, `mutants`, `gatesim`, `power`, `ir` (its source copy was re-applied while it started), `electrical` (`port_buffers`) | base top of `44f3716` on revision B's views |
-| `vca_stripe_revision_c` | **SIGNOFF PASS**, 29 passed | none | revision B's partition against revision C's sources, `44f3716` |
-| `natron_vca_revision_c` | not finished | `electrical` (`port_buffers`); 25 checks passed when it was stopped, before mutants and DRC ended | revision C on the top of `44f3716`, `0e7c035` |
+| level | verdict | run |
+|---|---|---|
+| `vca_stripe` | **SIGNOFF PASS**, 29 passed, `--release` (record 19 of 19) | 05:14 to 06:06 UTC, 4 jobs |
+| `natron_vca` | **SIGNOFF PASS**, 30 passed, `--release` (record 20 of 20) | 06:03 to 08:12, 4 jobs |
+| `vca_stripe_revision_b` | **SIGNOFF PASS**, 30 passed, `--release` (record 20 of 20) | 06:03 to 07:16, 3 jobs |
+| `natron_vca_revision_b` | not finished: 28 checks passed and none failed (equiv, frozen, LVS, slack, electrical, bench, gatesim among them); mutants and DRC still running when this was landed | from 07:37, 3 jobs, `--record` |
+| `vca_stripe_revision_c` | **SIGNOFF PASS**, 30 passed, `--release` (record 20 of 20) | 06:06 to 07:20, 3 jobs |
+| `natron_vca_revision_c` | **SIGNOFF PASS**, 30 passed, `--record` (its first run; no release bars) | 07:33 to 09:33, 4 jobs |
+
+The revisions' tops had no figures on record, and a release run compares
+with the record, so their runs this time were the `--record` runs that write
+it. Their `--release` runs are the next `make signoff`'s.
 
 ## What is closed and what is open
 
@@ -101,41 +100,35 @@ check, constraints for modes `func` and `shift`, synthesis, floorplan, grid,
 placement with scan, clock tree, routing, fill and GDS of both levels, the
 partition's views for the top (one corner per session), the ECO stage
 (`5_3_eco`: edits chosen on extracted parasitics, only the changed cells
-legalized and their nets rerouted), and on this session's build the own
-checks of both base levels: scan shift through every chain, the layout and
-floorplan checks, the clock report, the drift loop and the reset check
-flat timing at SS and FF and the IR-drop share per rail.
+legalized and their nets rerouted, with the legalize, reroute-report and
+timing steps shared by every ECO script in `flow/scripts/eco_procs.tcl`),
+both revisions as scripts on the routed databases within their cell limits,
+the hand-off views of every revision and level (`make handoff`, read back in
+plain OpenSTA with the sign-off run's slack), and on the release build every
+own check: scan shift through every chain of both base levels and both
+revisions, the layout and floorplan checks, the clock report, the drift loop,
+the reset check, flat timing, the IR-drop share per rail, and the revisions'
+frozen power grid (`make -C flow power-grid`, seen to fail on a grid with one
+strap taken out).
 
-Revisions: B is signed off at the partition level; its top (the base top on
-its views, `make -C flow revision-b-top`) is built, and its sign-off run
-must be made again. C is built on revision B's top by a script on the routed
-database (`runs/revision_c.rst`: 21 cells, 53 nets rerouted, 0 violations,
-timing unchanged) and signed off at the partition level. Hand-off views
-(`make handoff`) and the integration notes (`doc/integration.rst`) are
-written; the hand-off was tried on the partition only (`runs/handoff.rst`).
+Open:
 
-Open, each with its row in `signoff/pending`:
-
-- The top's `port_buffers` (base and both revisions): the fix of `adc5d72`
-  is built through placement only. The top has to be rebuilt on it, and
-  revision C made again on that top, then the three tops signed off.
-- Revision B's top: its sign-off run found no source copy, which a make of
-  revision C had re-applied as it started. A revision's source copy is made
-  again whenever any file of the project's sources changes, so a sign-off of
-  a revision must not run beside a make that can change it.
+- Release 1.0: five of the six configurations are signed off on the release build, four of them with the release bars; revision B's top has not finished its run, and the revisions' tops have not yet run with `--release`. Their figures are now on record (runs with `--only bench,size,placement,routing,power,slack,constrained,exceptions --record` on the same build, 08:51 to 09:10), so the next `make signoff` can judge all six with `--release`. The hand-off of every revision and level is built from the release build and read back (`runs/release.rst`), but is not a release until that run passes.
+- `make signoff` as mended (`--release` alone; revision C built beside the
+  base top's sign-off, the revisions' tops signed off after it) has not run
+  from start to end. It needs about six and a half hours.
 - On the clustered case revision B gives 12.56 pixels per cycle against
   12.21 for the base, well short of 16, because the column term only
   separates the beats that cross a cell edge (`eco/README.rst`).
-- Release 1.0: `make signoff` (now every level of the base and of both
-  revisions) has not passed from a clean checkout.
+- The top's hold margin is +0.4 ps at FF in sign-off and in flat timing, on
+  the path into `wd_in[34]` of a candidate-buffer SRAM; it passes, with no
+  room left.
 - A pin without access point in an ECO leads to a second session of the
   stage. That path has not run yet.
-- `duplicates` finds the legalize-and-report blocks of
-  `flow/scripts/revision_c.tcl` repeated from `revision_b.tcl` and `eco.tcl`;
-  they are not yet shared procedures.
-- The top's stages are not repeatable across thread counts: the tree stage
-  of the rebuild differed by 0.3 ps from the earlier top, and global route by
-  52 ps. `scripts/signoff_all.sh` now pins every branch's threads.
+- Both levels are above their planned cell counts (above and
+  `runs/sizing.rst`).
+- Mutants that survive at the top (4 of 30, 3 of 20 control) are listed in
+  the sign-off report and `runs/mutants.rst`; they still want better tests.
 
 ## Using it
 
@@ -152,16 +145,18 @@ project needs for every check it makes.
 | `make unit`, `make xcheck` | unit benches; four-state reset check in Icarus |
 | `make` | both levels to GDS |
 | `make handoff` | views for chip integration (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC of each mode, manifest) of every revision and level in `build/handoff/REVISION/LEVEL`; `make handoff-vca_stripe` and `make handoff-natron_vca` for the base alone |
-| `make signoff` | every level of the base and of revisions B and C from an empty build, `signoff run` at each and every own check, in branches side by side with pinned threads (`scripts/signoff_all.sh`); about five hours |
+| `make signoff` | every level of the base and of revisions B and C from an empty build, `signoff run` at each and every own check, in branches side by side with pinned threads (`scripts/signoff_all.sh`); about six and a half hours on 15 cores and 48 GB. Each verdict applies `--release`, which compares the main figures with `runs/signoff.csv`; a level whose figures are new or have moved is recorded first with `signoff run signoff/NAME.toml --record` |
 | `make synth`, `make place` | synthesis; the partition through placement |
 | `make check-floorplan`, `make check-layout` | floorplan and scan targets on the placed partition; layout targets on both routed levels |
 | `make scan-shift`, `make flat-timing`, `make ir-drop-share` | own checks of the routed levels |
 | `make signoff-function`, `make early` | the `signoff` groups that CI runs |
 | `make clock-report` | clock arrival, skew and leaf slew of both routed levels |
-| `make revision-b-src`, `make revision-c-src` | patched source copies of the revisions in `build/revision_b/src` and `build/revision_c/src` |
+| `make revision-b-src`, `make revision-c-src` | patched source copies of the revisions, each made once per content and reached by the link `build/revision_b/src` or `build/revision_c/src` |
 | `make -C flow revision-b`, `make -C flow eco-count-b` | revision B on the base partition's routed database in `build/revision_b`; its cell count against the base |
 | `make -C flow revision-b-top` | revision B's top: the base top on revision B's partition, its GDS streamed again |
 | `make -C flow revision-c`, `make -C flow eco-count-c` | revision C on revision B's routed top in `build/revision_c`; its cell count against the base top |
+| `make -C flow power-grid`, `make -C flow power-grid-fault` | every supply shape of each revision's final database against its start's; the same check on a grid with one strap taken out, which it must fail |
+| `make -C flow handoff-readback` | each hand-off folder read back in plain OpenSTA: setup at SS, hold at FF |
 | `python3 scripts/revision_designs.py` | writes the revisions' design files from the base's (`--check` in CI) |
 
 `build/` holds everything built; nothing built is committed.
