@@ -127,6 +127,8 @@ Open:
   stage. That path has not run yet.
 - Both levels are above their planned cell counts (above and
   `runs/sizing.rst`).
+- `duplicates` finds the database-opening block of `scripts/power_grid.tcl`
+  repeated in shape from `scripts/eco_count.tcl`; not yet one procedure.
 - Mutants that survive at the top (4 of 30, 3 of 20 control) are listed in
   the sign-off report and `runs/mutants.rst`; they still want better tests.
 
