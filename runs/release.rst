@@ -130,8 +130,8 @@ passed and none had failed when this record was written (lock, size,
 structure, design, crossings, frozen 7 of 7, grid, placement, equiv 6 of 6,
 rtl, bench, coverage, LVS 7 of 7, power, macros, routing, parasitics,
 electrical 13 of 13, slack 36 of 36, corners, ir, exceptions, clocks,
-constrained, sdc, gatesim); its mutants and DRC (141 of 230 windows)
-were still running when this record was landed, and the run ends with the session.
+constrained, sdc, gatesim); its mutants and DRC
+were still running (DRC at 144 windows) when it was stopped at landing.
 
 Neither revision top had figures in ``signoff.csv``, so neither could run
 with ``--release``. To put them on record for the next release run, each

@@ -18,7 +18,7 @@ the integration notes `doc/integration.rst` and the review of the plan
 **State: release 1.0 is not made yet. On one `make signoff` of commit
 `d4d822f` from an empty build folder, the partition of the base and of both
 revisions and the base top say SIGNOFF PASS with the release bars
-(`--release`); revision C's top says SIGNOFF PASS in its first run, which recorded its figures (`--record`, since a release run compares with figures on record and there were none), and revision B's top had passed every check that had ended, 28 and none failed, with its DRC still running when this was landed. Every own check passes on that build.**
+(`--release`); revision C's top says SIGNOFF PASS in its first run, which recorded its figures (`--record`, since a release run compares with figures on record and there were none), and revision B's top had passed every check that had ended, 28 and none failed, with its mutants and DRC still running when the run was stopped at landing. Every own check passes on that build.**
 
 The run's script gave each verdict both `--release` and `--record`, which
 `signoff` refuses, so every verdict stopped at once; the flows went on, and
@@ -83,7 +83,7 @@ that build; runs stopped for lack of memory are listed in `runs/release.rst`.
 | `vca_stripe` | **SIGNOFF PASS**, 29 passed, `--release` (record 19 of 19) | 05:14 to 06:06 UTC, 4 jobs |
 | `natron_vca` | **SIGNOFF PASS**, 30 passed, `--release` (record 20 of 20) | 06:03 to 08:12, 4 jobs |
 | `vca_stripe_revision_b` | **SIGNOFF PASS**, 30 passed, `--release` (record 20 of 20) | 06:03 to 07:16, 3 jobs |
-| `natron_vca_revision_b` | not finished: 28 checks passed and none failed (equiv, frozen, LVS, slack, electrical, bench, gatesim among them); mutants and DRC still running when this was landed | from 07:37, 3 jobs, `--record` |
+| `natron_vca_revision_b` | not finished: 28 checks passed and none failed (equiv, frozen, LVS, slack, electrical, bench, gatesim among them); mutants and DRC still running when it was stopped at landing | from 07:37, 3 jobs, `--record` |
 | `vca_stripe_revision_c` | **SIGNOFF PASS**, 30 passed, `--release` (record 20 of 20) | 06:06 to 07:20, 3 jobs |
 | `natron_vca_revision_c` | **SIGNOFF PASS**, 30 passed, `--record` (its first run; no release bars) | 07:33 to 09:33, 4 jobs |
 
