@@ -7,12 +7,14 @@
 #   1. the partition's flow (10 threads) beside the top's synthesis;
 #   2. the top's flow (6 threads) beside the partition's sign-off (4 jobs)
 #      and revision B on the routed partition (4 threads);
-#   3. the top's sign-off (4 jobs); revision B's partition sign-off, then the
-#      same partition against revision C's sources (3 jobs each); revision
-#      B's top (the base top on revision B's views) and revision C on it
-#      (4 threads); once the top's sign-off has ended, the sign-off of both
-#      revisions' tops (3 and 4 jobs);
-#   4. the own checks of the routed levels and of the revisions.
+#   3. the top's sign-off (7 jobs) beside revision B's top (the base top on
+#      revision B's views) and revision C on it (4 threads), and beside
+#      revision B's partition sign-off, then the same partition against
+#      revision C's sources (3 jobs each); revision C's top's sign-off
+#      (5 jobs) once it is built; revision B's top's sign-off (6 jobs) once
+#      the base top's has ended;
+#   4. the own checks of the routed levels and of the revisions, beside the
+#      revisions' sign-off.
 # Each verdict applies the release bars (--release), which compare the run's
 # main figures with runs/signoff.csv. signoff refuses --record in such a run,
 # so a level whose figures are new or have moved is recorded first in a run of
@@ -72,13 +74,16 @@ if [ $stripe_ok -eq 0 ]; then
   revision_b_ok=$?
 
   # 3. sign-off of each level of each revision, and revision C. Memory sets
-  # the order: a top's sign-off run peaks near 17 GB and revision C's router
-  # near 15 GB, of 48. So revision C is built beside the base top's sign-off
-  # and the partitions' (about 5 GB each), and the revisions' tops are
-  # signed off together once the base top's run has ended.
+  # the order: a top's sign-off run peaks near 17 GB in its first 40 minutes
+  # (about 9 GB after), revision C's router near 15 GB, a partition's
+  # sign-off about 5 GB, of 48. So revision C is built beside the base top's
+  # sign-off and the partitions'; revision C's top is signed off once it is
+  # built, when the base top's run is past its peak, and revision B's top
+  # once the base top's run has ended. Jobs follow the free cores, since the
+  # top's design rule check is split into windows run side by side.
   top_verdict_pid=""
   if [ $top_ok -eq 0 ]; then
-    verdict natron_vca 4 signoff/natron_vca.toml &
+    verdict natron_vca 7 signoff/natron_vca.toml &
     top_verdict_pid=$!
     pids+=($top_verdict_pid)
   else
@@ -88,6 +93,7 @@ if [ $stripe_ok -eq 0 ]; then
     (
       run eco-count-b make -C flow eco-count-b
       verdict vca_stripe_revision_b 3 signoff/vca_stripe_revision_b.toml
+      run revision-c-sources make -C flow "$PWD/build/revision_c/src/Makefile"
       verdict vca_stripe_revision_c 3 signoff/vca_stripe_revision_c.toml
     ) &
     pids+=($!)
@@ -102,29 +108,26 @@ if [ $stripe_ok -eq 0 ]; then
       revision_c_ok=0
     fi
   fi
-  if [ -n "$top_verdict_pid" ]; then
-    wait "$top_verdict_pid"
-  fi
-  if [ $revision_b_top_ok -eq 0 ]; then
-    verdict natron_vca_revision_b 3 signoff/natron_vca_revision_b.toml &
-    pids+=($!)
-  else
-    fail natron_vca_revision_b
-  fi
   if [ $revision_c_ok -eq 0 ]; then
-    verdict natron_vca_revision_c 4 signoff/natron_vca_revision_c.toml &
+    verdict natron_vca_revision_c 5 signoff/natron_vca_revision_c.toml &
     pids+=($!)
   else
     fail natron_vca_revision_c
   fi
-  for pid in "${pids[@]}"; do
-    wait "$pid"
-  done
+  if [ -n "$top_verdict_pid" ]; then
+    wait "$top_verdict_pid"
+  fi
+  if [ $revision_b_top_ok -eq 0 ]; then
+    verdict natron_vca_revision_b 6 signoff/natron_vca_revision_b.toml &
+    pids+=($!)
+  else
+    fail natron_vca_revision_b
+  fi
 else
   fail natron_vca
 fi
 
-# own checks of the routed base levels
+# own checks of the routed base levels, beside the revisions' sign-off
 run scan-shift make scan-shift
 run drift-loop tests/drift_loop/run.sh
 run reset-xcheck tests/xcheck/run.sh
@@ -148,6 +151,10 @@ fi
 # not hold it), and the check fails on a grid with a strap taken out
 run power-grid make -C flow power-grid
 run power-grid-fault make -C flow power-grid-fault
+
+for pid in "${pids[@]}"; do
+  wait "$pid"
+done
 
 echo
 if [ -s "$failed_file" ]; then
