@@ -362,3 +362,15 @@ revision        what changes                                        what the chi
 
 With ``freeze_flagged`` at 0, revision C behaves as revision B, and the bit
 is set through the register ring like any other ``CTRL`` bit.
+
+Revision B changes the throughput only where two updates of one beat would
+hit the same accumulator bank. The column term of its bank select separates
+only beats that cross a cell edge, so it helps a map whose contacts crowd
+against the cell boundaries and does little for contacts of one cell that
+share ``contact[1:0]``. On the late-changes document's ``clustered`` map,
+lines 16 to 47, the partition runs at 12.56 pixels per cycle against 12.21
+for the base (10,432 against 10,732 cycles for 8,192 beats). A map with no
+bank conflicts runs at 16 pixels per cycle under both, which the
+``workload`` and ``dense`` cases show. The chip's throughput budget should
+therefore be set from the contact maps it will scan, not from the 16-pixel
+figure alone.
