@@ -8,11 +8,13 @@ The column PLL sits in a 35 x 35 um keep-out in the block's northeast corner
 and drives ``clk`` at the pin just south of it. These notes are for the
 engineer who places the block on the chip and times and checks it there.
 
-Every figure below comes from the release build, one ``make signoff`` of
-commit ``d4d822f`` from an empty build folder (``runs/release.rst``), unless
-it names another run. Its partition database is byte for byte the one of
-flow ``6bd2cd9`` (SHA-256 ``8386d87a...``), so the partition's figures of
-that flow still hold.
+Every figure below comes from the build of release 1.0, one ``make
+signoff`` of commit ``e4bf0e3`` from an empty build folder in which all six
+configurations passed sign-off (``runs/release.rst``), unless it names
+another run. Its partition database is byte for byte the one of flow
+``6bd2cd9`` (SHA-256 ``8386d87a...``), so the partition's figures of that
+flow still hold, and its top and revisions have the DEF and netlist of the
+first release run (``d4d822f``), whose figures this build repeated exactly.
 
 Hand-off views
 --------------

@@ -45,17 +45,26 @@ top, chain BUFx12f SLVT,         routed      +24.8     0        +2.1      0 GRT 
 top, port buffers, adc5d72       placed      +12.1     0        -14.2     not run            0     not routed
 revision C on the top of         routed      +24.9     0        +2.1      0 GRT              0     21 cells added
 44f3716
-stripe, release build d4d822f    routed      +42.4     0        +2.5      0 GRT              0     as 6bd2cd9, same
+stripe, first release run        routed      +42.4     0        +2.5      0 GRT              0     as 6bd2cd9, same
                                                                                                    database
-top, release build d4d822f       global      +10.7     0        +1.1      0 GRT              not   31,038 cells
+top, first release run           global      +10.7     0        +1.1      0 GRT              not   31,038 cells
 (port buffers)                   route                                                       run
-top, release build d4d822f       routed      +17.1     0        +0.4      0 GRT              0     sign-off +16.2 /
+top, first release run           routed      +17.1     0        +0.4      0 GRT              0     sign-off +16.2 /
                                                                                                    +0.4 ps
-revision C on the release top    routed      +17.2     0        +0.4      0 GRT              0     21 cells added
+revision C, first release run    routed      +17.2     0        +0.4      0 GRT              0     21 cells added
+stripe, release 1.0 e4bf0e3      routed      +42.4     0        +2.5      0 GRT              0     as 6bd2cd9, same
+                                                                                                   database
+top, release 1.0 e4bf0e3         global      +10.7     0        +1.1      0 GRT              not   31,038 cells
+                                 route                                                       run
+top, release 1.0 e4bf0e3         routed      +17.1     0        +0.4      0 GRT              0     sign-off +16.2 /
+                                                                                                   +0.4 ps, DEF as
+                                                                                                   d4d822f
+revision C, release 1.0          routed      +17.2     0        +0.4      0 GRT              0     21 cells added
 ===============================  ==========  ========  =======  ========  =================  ====  ===================
 
 The records of these runs are ``stripe_placement.rst``,
 ``top_placement.rst``, ``stripe_route.rst``, ``top_route.rst`` and
 ``stripe_closure.rst``, ``top_rebuild.rst``, ``top_closure.rst``, ``clean_rebuild.rst``,
-``revision_b.rst``, ``revision_c.rst`` and ``release.rst``. Both levels pass ``scripts/check_floorplan.tcl`` and
+``revision_b.rst``, ``revision_c.rst``, ``release_trial.rst`` (the first
+release run, of ``d4d822f``) and ``release.rst`` (release 1.0, ``e4bf0e3``). Both levels pass ``scripts/check_floorplan.tcl`` and
 give SIGNOFF PARTIAL, with nothing failing, in the early sign-off run.

@@ -178,10 +178,36 @@ The top's one failing item::
    FAIL  electrical   12 of 13 items passed, 1263 s
            fail port_buffers: 4 ports meet logic with no buffer or pad between: pix0_valid, pix1_valid, pix2_valid, pix3_valid
 
-Release build
--------------
+Release 1.0
+-----------
 
-On the release build of ``d4d822f`` (``release.rst``, which has each run's
+One ``make signoff`` of ``e4bf0e3`` from an empty build folder
+(``release.rst``, which has each run's start, end and last line). Every
+configuration ran once, with ``--release``, which compares its figures with
+``signoff.csv``.
+
+======================================  ============================================
+configuration                           verdict
+======================================  ============================================
+``vca_stripe.toml``, ``-j 4``           SIGNOFF PASS, 29 passed, release bars;
+                                        setup +42.4 ps, hold +2.5 ps, 53.9 mW
+``natron_vca.toml``, ``-j 7``           SIGNOFF PASS, 30 passed, release bars;
+                                        setup +16.2 ps, hold +0.4 ps, 234.85 mW,
+                                        DRC 3 of 3 in 4,217 s
+``vca_stripe_revision_b.toml``,         SIGNOFF PASS, 30 passed, release bars
+``-j 3``
+``vca_stripe_revision_c.toml``,         SIGNOFF PASS, 30 passed, release bars
+``-j 3``
+``natron_vca_revision_b.toml``,         SIGNOFF PASS, 31 passed, release bars;
+``-j 6``                                setup +16.2 ps, hold +0.4 ps
+``natron_vca_revision_c.toml``,         SIGNOFF PASS, 31 passed, release bars;
+``-j 5``                                setup +16.3 ps, hold +0.4 ps
+======================================  ============================================
+
+First release run
+-----------------
+
+On the build of ``d4d822f`` (``release_trial.rst``, which has each run's
 last lines). The partitions and the base top ran with ``--release``, which
 compares their figures with ``signoff.csv``; the revisions' tops, which had
 no figures on record, ran with ``--record``.

@@ -15,33 +15,30 @@ the integration notes `doc/integration.rst` and the review of the plan
 (partitions black, the top's own logic coloured by unit); the partition's is
 `runs/vca_stripe_route.png`.
 
-**State: release 1.0 is not made yet. On one `make signoff` of commit
-`d4d822f` from an empty build folder, the partition of the base and of both
-revisions and the base top say SIGNOFF PASS with the release bars
-(`--release`); revision C's top says SIGNOFF PASS in its first run, which recorded its figures (`--record`, since a release run compares with figures on record and there were none), and revision B's top had passed every check that had ended, 28 and none failed, with its mutants and DRC still running when the run was stopped at landing. Every own check passes on that build.**
-
-The run's script gave each verdict both `--release` and `--record`, which
-`signoff` refuses, so every verdict stopped at once; the flows went on, and
-the sign-off runs were then made by hand from the same clone and build
-folder (`runs/release.rst`). Revision C's ECO was killed for lack of memory
-beside three sign-off runs and was run again in the same folder. Both faults
-of the script are mended (`343181e`, `f497302`), but the mended script has
-not yet run from start to end.
+**State: release 1.0, commit `e4bf0e3`. One `make signoff` of that commit
+from an empty build folder (10:22 to 15:15 UTC on 24 December 2026) gave
+SIGNOFF PASS with the release bars (`--release`) for all six configurations,
+`vca_stripe`, `natron_vca` and both revisions of each, and every own check
+passed (`runs/release.rst`). The hand-off of every revision and level was
+made from that build and read back in plain OpenSTA.**
 
 The RTL is frozen at `aec2f53` with the outline (specification, section RTL
 freeze and outline). The frozen base of the revisions is the release build's
-partition and top, `build/LEVEL/5_3_eco.odb` of `d4d822f`; the partition is
-byte for byte the one of flow `6bd2cd9`.
+partition and top, `build/LEVEL/5_3_eco.odb`; the partition is byte for byte
+the one of flow `6bd2cd9`, and the top and both revisions have the DEF and
+netlist of the first release run (`d4d822f`, `runs/release_trial.rst`).
+Later commits change only CI's script and the documents.
 
 ## Targets
 
-Every figure is from the release build: `make signoff` on commit `d4d822f`
-from an empty build folder, and the sign-off runs on that build
-(`runs/release.rst`). Sign-off figures are in `runs/signoff.csv`; the base top's rows there are the last build's, which the release run's record check found within 2% of these.
+Every figure is from the build of release 1.0: `make signoff` on commit
+`e4bf0e3` from an empty build folder, and the sign-off runs in it
+(`runs/release.rst`). Sign-off figures are in `runs/signoff.csv`, which the
+release run's `record` checks compared and found within 2%.
 
 | target | limit | measured on the release build | source | state |
 |---|---|---|---|---|
-| core clock | 1.06 GHz (0.943 ns), SS, 5% OCV, 28 ps | partition setup +42.4 ps; top +16.2 ps; revisions B and C: see Sign-off runs | sign-off runs | met |
+| core clock | 1.06 GHz (0.943 ns), SS, 5% OCV, 28 ps | partition setup +42.4 ps; top +16.2 ps; revision B's top +16.2 ps, revision C's +16.3 ps | sign-off runs | met |
 | ring clock | 125 MHz | no ring_clk path misses | top's sign-off run | met |
 | hold | 8 ps, SS, TT and FF | partition +2.5 ps; top +0.4 ps (FF) | sign-off runs | met |
 | clock-pin slew | 60 ps at TT | both levels pass; worst leaf slew at SS 25.0 ps (partition) and 28.8 ps (top) | sign-off runs; `make clock-report` | met |
@@ -57,7 +54,7 @@ from an empty build folder, and the sign-off runs on that build
 | PLL keep-out | 35 x 35 um, no instance or routing | no instance, wire or via in it | `scripts/check_layout.tcl` | met |
 | SLVT share | at most 28% of cells | 0.1% of the whole design's 166,883 cells (partition 0.0%) | `scripts/check_layout.tcl` | met |
 | static IR drop | 3% per rail (1.0% partition, 2.0% top) | partition 0.70% (VDD) and 0.74% (VSS); top 1.81% and 1.82%; sum 2.52% and 2.56% | sign-off runs, `scripts/ir_drop_share.py` | met |
-| DRC, LVS | kit deck clean | DRC and LVS pass at both levels of the base and of both revisions (LVS traces metal to the cells' pins, since the kit has no LVS deck) | sign-off runs | met (revision B's top: LVS passed, DRC not finished) |
+| DRC, LVS | kit deck clean | DRC and LVS pass at both levels of the base and of both revisions (LVS traces metal to the cells' pins, since the kit has no LVS deck) | sign-off runs | met |
 | scan | every chain shifts | partition 4 x 1,805 flops; top 16 x 1,805 + 1,010 + 1,011 + 1,011 + 847; revision C's top 1,012 and 849 in its last two chains | `tests/scan_shift/run.sh` on the final netlists | met |
 | flat timing | hierarchy timed flat | flat setup +20.4 ps (SS), hold +14.7 ps (SS) and +0.4 ps (FF) | `scripts/flat_timing.tcl` | met |
 | mutants | 26 of 30, 14 of 20 control | partition 29 of 30; top 26 of 30, control 17 of 20 | sign-off runs, `runs/mutants.rst` | met |
@@ -74,22 +71,17 @@ nearest their planned counts, and both are still above them
 
 ## Sign-off runs
 
-All on the release build of `d4d822f` (`runs/release.rst`); figures in
-`runs/signoff.csv`. Every verdict is the configuration's only completed full run on
-that build; runs stopped for lack of memory are listed in `runs/release.rst`.
+All in the release run of `e4bf0e3` (`runs/release.rst`), each the
+configuration's only run on that build, with `--release`.
 
 | level | verdict | run |
 |---|---|---|
-| `vca_stripe` | **SIGNOFF PASS**, 29 passed, `--release` (record 19 of 19) | 05:14 to 06:06 UTC, 4 jobs |
-| `natron_vca` | **SIGNOFF PASS**, 30 passed, `--release` (record 20 of 20) | 06:03 to 08:12, 4 jobs |
-| `vca_stripe_revision_b` | **SIGNOFF PASS**, 30 passed, `--release` (record 20 of 20) | 06:03 to 07:16, 3 jobs |
-| `natron_vca_revision_b` | not finished: 28 checks passed and none failed (equiv, frozen, LVS, slack, electrical, bench, gatesim among them); mutants and DRC still running when it was stopped at landing | from 07:37, 3 jobs, `--record` |
-| `vca_stripe_revision_c` | **SIGNOFF PASS**, 30 passed, `--release` (record 20 of 20) | 06:06 to 07:20, 3 jobs |
-| `natron_vca_revision_c` | **SIGNOFF PASS**, 30 passed, `--record` (its first run; no release bars) | 07:33 to 09:33, 4 jobs |
-
-The revisions' tops had no figures on record, and a release run compares
-with the record, so their runs this time were the `--record` runs that write
-it. Their `--release` runs are the next `make signoff`'s.
+| `vca_stripe` | **SIGNOFF PASS**, 29 passed (record 19 of 19) | 11:30 to 12:14 UTC, 4 jobs |
+| `natron_vca` | **SIGNOFF PASS**, 30 passed (record 20 of 20) | 12:35 to 13:45, 7 jobs |
+| `vca_stripe_revision_b` | **SIGNOFF PASS**, 30 passed (record 20 of 20) | 12:35 to 13:40, 3 jobs |
+| `natron_vca_revision_b` | **SIGNOFF PASS**, 31 passed (record 21 of 21) | 13:45 to 15:10, 6 jobs |
+| `vca_stripe_revision_c` | **SIGNOFF PASS**, 30 passed (record 20 of 20) | 13:40 to 14:49, 3 jobs |
+| `natron_vca_revision_c` | **SIGNOFF PASS**, 31 passed (record 21 of 21) | 13:35 to 15:15, 5 jobs |
 
 ## What is closed and what is open
 
@@ -111,26 +103,29 @@ the reset check, flat timing, the IR-drop share per rail, and the revisions'
 frozen power grid (`make -C flow power-grid`, seen to fail on a grid with one
 strap taken out).
 
-Open:
+`signoff/pending` is empty.
 
-- Release 1.0: five of the six configurations are signed off on the release build, four of them with the release bars; revision B's top has not finished its run, and the revisions' tops have not yet run with `--release`. Their figures are now on record (runs with `--only bench,size,placement,routing,power,slack,constrained,exceptions --record` on the same build, 08:51 to 09:10), so the next `make signoff` can judge all six with `--release`. The hand-off of every revision and level is built from the release build and read back (`runs/release.rst`), but is not a release until that run passes.
-- `make signoff` as mended (`--release` alone; revision C built beside the
-  base top's sign-off, the revisions' tops signed off after it) has not run
-  from start to end. It needs about six and a half hours.
-- On the clustered case revision B gives 12.56 pixels per cycle against
-  12.21 for the base, well short of 16, because the column term only
-  separates the beats that cross a cell edge (`eco/README.rst`).
+Open, and known weaknesses:
+
 - The top's hold margin is +0.4 ps at FF in sign-off and in flat timing, on
   the path into `wd_in[34]` of a candidate-buffer SRAM; it passes, with no
   room left.
+- On the clustered case revision B gives 12.56 pixels per cycle against
+  12.21 for the base. This is a measurement, since the 16-pixel goal is on a
+  conflict-free map: the column term separates only the beats that cross a
+  cell edge (`eco/README.rst`, `doc/integration.rst`).
 - A pin without access point in an ECO leads to a second session of the
   stage. That path has not run yet.
 - Both levels are above their planned cell counts (above and
   `runs/sizing.rst`).
 - `duplicates` finds the database-opening block of `scripts/power_grid.tcl`
-  repeated in shape from `scripts/eco_count.tcl`; not yet one procedure.
+  repeated in shape from `scripts/eco_count.tcl`, and a block of
+  `flow/scripts/revision_b.tcl` repeated in `revision_c.tcl`; neither is
+  one procedure yet.
 - Mutants that survive at the top (4 of 30, 3 of 20 control) are listed in
   the sign-off report and `runs/mutants.rst`; they still want better tests.
+- The top's database and GDS differ in their bytes from one build to the
+  next while DEF, netlist and figures repeat; the cause was not traced.
 
 ## Using it
 
@@ -147,7 +142,7 @@ project needs for every check it makes.
 | `make unit`, `make xcheck` | unit benches; four-state reset check in Icarus |
 | `make` | both levels to GDS |
 | `make handoff` | views for chip integration (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC of each mode, manifest) of every revision and level in `build/handoff/REVISION/LEVEL`; `make handoff-vca_stripe` and `make handoff-natron_vca` for the base alone |
-| `make signoff` | every level of the base and of revisions B and C from an empty build, `signoff run` at each and every own check, in branches side by side with pinned threads (`scripts/signoff_all.sh`); about six and a half hours on 15 cores and 48 GB. Each verdict applies `--release`, which compares the main figures with `runs/signoff.csv`; a level whose figures are new or have moved is recorded first with `signoff run signoff/NAME.toml --record` |
+| `make signoff` | every level of the base and of revisions B and C from an empty build, `signoff run` at each and every own check, in branches side by side with pinned threads (`scripts/signoff_all.sh`); 4 h 53 min on 15 cores and 48 GB in the release run. Each verdict applies `--release`, which compares the main figures with `runs/signoff.csv`; a level whose figures are new or have moved is recorded first with `signoff run signoff/NAME.toml --record` |
 | `make synth`, `make place` | synthesis; the partition through placement |
 | `make check-floorplan`, `make check-layout` | floorplan and scan targets on the placed partition; layout targets on both routed levels |
 | `make scan-shift`, `make flat-timing`, `make ir-drop-share` | own checks of the routed levels |
