@@ -219,4 +219,7 @@ top's synthesis runs beside the partition's stages, and the top's function
 checks, whose mutants take longest, run on ten cores once the flow has
 ended. A trial on a clean clone ran in 19 min 50 s, with 9 steps passed and
 none failed, at the lowest priority beside this run; the last trial before
-the change took 23 min.
+the change took 23 min. A second trial, on a clean clone of ``e17d506``
+with the machine otherwise idle, ran in 17 min 8 s (15:16:31 to 15:33:39),
+9 passed and none failed: the partition's function checks 491 s beside the
+flow's 519 s, then the top's 506 s.
