@@ -80,7 +80,7 @@ revision-b-src:
 revision-c-src:
 	eco/apply.sh c build/revision_c/src
 
-.PHONY: check-layout flat-timing ir-drop-share clock-report
+.PHONY: check-layout flat-timing ir-drop-share clock-report power-figures
 check-layout:
 	$(MAKE) -C flow check-layout check-layout-top NUM_CORES=$(NUM_CORES)
 
@@ -92,6 +92,12 @@ ir-drop-share:
 
 clock-report:
 	$(MAKE) -C flow clock-report NUM_CORES=$(NUM_CORES)
+
+# power of each level as sign-off counts it and at the specified SRAM powers
+# alone, from the base levels' sign-off runs (scripts/power_figures.py)
+power-figures:
+	mkdir -p build
+	python3 scripts/power_figures.py > build/power_figures.txt; status=$$?; cat build/power_figures.txt; exit $$status
 
 scan-shift:
 	tests/scan_shift/run.sh vca_stripe && tests/scan_shift/run.sh natron_vca

@@ -54,6 +54,7 @@ scripts/ci_flow.sh > build/ci/flow.log 2>&1 &
 flow_pid=$!
 
 step model python3 -m pytest -q model
+step power-figures python3 -m pytest -q tests/power_figures
 step revision-designs python3 scripts/revision_designs.py --check
 step xcheck tests/xcheck/run.sh
 step drift-loop tests/drift_loop/run.sh

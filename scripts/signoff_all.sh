@@ -6,15 +6,22 @@
 # thread counts pinned so that a rebuild repeats:
 #   1. the partition's flow (10 threads) beside the top's synthesis;
 #   2. the top's flow (6 threads) beside the partition's sign-off (4 jobs)
-#      and revision B on the routed partition (4 threads);
+#      and revision B on the routed partition (4 threads); once revision B is
+#      built, its partition's sign-off and that of the same partition against
+#      revision C's sources (2 jobs each);
 #   3. the top's sign-off (7 jobs) beside revision B's top (the base top on
-#      revision B's views) and revision C on it (4 threads), and beside
-#      revision B's partition sign-off, then the same partition against
-#      revision C's sources (3 jobs each); revision C's top's sign-off
-#      (5 jobs) once it is built; revision B's top's sign-off (6 jobs) once
-#      the base top's has ended;
+#      revision B's views) and revision C on it (4 threads); revision C's
+#      top's sign-off (5 jobs) once revision C is built; revision B's top's
+#      sign-off (6 jobs) once the base top's has ended;
 #   4. the own checks of the routed levels and of the revisions, beside the
 #      revisions' sign-off.
+# A top's sign-off reads, in its levels and power checks, the sign-off run of
+# the partition that it places (same GDS and RTL), under build/signoff. So a
+# top's run starts only after that partition's run has ended with SIGNOFF
+# PASS: the script waits on the partition's process and reads its verdict.
+# Each configuration is signed off once in the script, so no partition's run
+# empties its folder while a top's run can read it. A top whose partition did
+# not pass is reported as not run.
 # Each verdict applies the release bars (--release), which compare the run's
 # main figures with runs/signoff.csv. signoff refuses --record in such a run,
 # so a level whose figures are new or have moved is recorded first in a run of
@@ -27,6 +34,7 @@ failed_file=build/signoff_all.failed
 : > "$failed_file"
 
 fail() { echo "$1" >> "$failed_file"; echo "== $1 failed"; }
+pids=()
 
 run() {
   local name=$1
@@ -58,73 +66,110 @@ stripe_ok=$?
 wait $synth_pid
 top_synth_ok=$?
 
-# 2. top flow beside the partition's sign-off and revision B's partition
-pids=()
+# 2. top flow beside the partition's sign-off and revision B's partition,
+# then the sign-off of revision B's partition and of revision C's sources on it
+stripe_verdict_pid=""
+part_b_pid=""
+part_c_pid=""
 revision_b_ok=1
+top_ok=1
 if [ $stripe_ok -eq 0 ]; then
   verdict vca_stripe 4 signoff/vca_stripe.toml &
-  pids+=($!)
+  stripe_verdict_pid=$!
+  pids+=($stripe_verdict_pid)
   run revision-b make -C flow revision-b NUM_CORES=4 &
   revision_b_pid=$!
-  top_ok=1
-  if [ $top_synth_ok -eq 0 ] && run top-flow make -C flow top NUM_CORES=6; then
-    top_ok=0
+  top_flow_pid=""
+  if [ $top_synth_ok -eq 0 ]; then
+    run top-flow make -C flow top NUM_CORES=6 &
+    top_flow_pid=$!
+  else
+    fail top-flow
   fi
   wait $revision_b_pid
   revision_b_ok=$?
-
-  # 3. sign-off of each level of each revision, and revision C. Memory sets
-  # the order: a top's sign-off run peaks near 17 GB in its first 40 minutes
-  # (about 9 GB after), revision C's router near 15 GB, a partition's
-  # sign-off about 5 GB, of 48. So revision C is built beside the base top's
-  # sign-off and the partitions'; revision C's top is signed off once it is
-  # built, when the base top's run is past its peak, and revision B's top
-  # once the base top's run has ended. Jobs follow the free cores, since the
-  # top's design rule check is split into windows run side by side.
-  top_verdict_pid=""
-  if [ $top_ok -eq 0 ]; then
-    verdict natron_vca 7 signoff/natron_vca.toml &
-    top_verdict_pid=$!
-    pids+=($top_verdict_pid)
-  else
-    fail natron_vca
-  fi
   if [ $revision_b_ok -eq 0 ]; then
     (
       run eco-count-b make -C flow eco-count-b
-      verdict vca_stripe_revision_b 3 signoff/vca_stripe_revision_b.toml
-      run revision-c-sources make -C flow "$PWD/build/revision_c/src/Makefile"
-      verdict vca_stripe_revision_c 3 signoff/vca_stripe_revision_c.toml
+      verdict vca_stripe_revision_b 2 signoff/vca_stripe_revision_b.toml
     ) &
-    pids+=($!)
+    part_b_pid=$!
+    pids+=($part_b_pid)
+    # revision C's sources are made here, once, before any branch reads them
+    if run revision-c-sources make -C flow "$PWD/build/revision_c/src/Makefile"; then
+      verdict vca_stripe_revision_c 2 signoff/vca_stripe_revision_c.toml &
+      part_c_pid=$!
+      pids+=($part_c_pid)
+    fi
   else
     fail vca_stripe_revision_b
   fi
-  revision_b_top_ok=1
-  revision_c_ok=1
-  if [ $top_ok -eq 0 ] && [ $revision_b_ok -eq 0 ] && run revision-b-top make -C flow revision-b-top NUM_CORES=4; then
-    revision_b_top_ok=0
-    if run revision-c make -C flow revision-c NUM_CORES=4 && run eco-count-c make -C flow eco-count-c; then
-      revision_c_ok=0
-    fi
+  if [ -n "$top_flow_pid" ]; then
+    wait $top_flow_pid
+    top_ok=$?
   fi
-  if [ $revision_c_ok -eq 0 ]; then
-    verdict natron_vca_revision_c 5 signoff/natron_vca_revision_c.toml &
-    pids+=($!)
-  else
-    fail natron_vca_revision_c
-  fi
-  if [ -n "$top_verdict_pid" ]; then
-    wait "$top_verdict_pid"
-  fi
-  if [ $revision_b_top_ok -eq 0 ]; then
-    verdict natron_vca_revision_b 6 signoff/natron_vca_revision_b.toml &
-    pids+=($!)
-  else
-    fail natron_vca_revision_b
-  fi
-else
+fi
+
+# waits for a partition's sign-off branch and reads its verdict; fails if the
+# branch never started, ended with an error or did not end in SIGNOFF PASS
+partition_passed() {
+  local pid=$1 name=$2
+  [ -n "$pid" ] || return 1
+  wait "$pid" || return 1
+  tail -n 1 "build/signoff_$name.log" | grep -q '^SIGNOFF PASS'
+}
+
+not_run() {
+  echo "$1 (not run: $2)" >> "$failed_file"
+  echo "== signoff $1 not run: $2"
+}
+
+# 3. sign-off of each top once its partition has passed, and revision C.
+# Memory sets the order: a top's sign-off run peaks near 17 GB in its first
+# 40 minutes (about 9 GB after), revision C's router near 15 GB, a
+# partition's sign-off about 5 GB, of 48. So revision C is built beside the
+# base top's sign-off and the partitions'; revision C's top is signed off once
+# it is built and its partition has passed, and revision B's top once the
+# base top's run has ended. Jobs follow the free cores, since the top's design
+# rule check is split into windows run side by side.
+top_verdict_pid=""
+if [ $stripe_ok -ne 0 ]; then
   fail natron_vca
+elif [ $top_ok -ne 0 ]; then
+  fail natron_vca
+elif partition_passed "$stripe_verdict_pid" vca_stripe; then
+  verdict natron_vca 7 signoff/natron_vca.toml &
+  top_verdict_pid=$!
+  pids+=($top_verdict_pid)
+else
+  not_run natron_vca "vca_stripe did not pass"
+fi
+revision_b_top_ok=1
+revision_c_ok=1
+if [ $top_ok -eq 0 ] && [ $revision_b_ok -eq 0 ] && run revision-b-top make -C flow revision-b-top NUM_CORES=4; then
+  revision_b_top_ok=0
+  if run revision-c make -C flow revision-c NUM_CORES=4 && run eco-count-c make -C flow eco-count-c; then
+    revision_c_ok=0
+  fi
+fi
+if [ $revision_c_ok -ne 0 ]; then
+  fail natron_vca_revision_c
+elif partition_passed "$part_c_pid" vca_stripe_revision_c; then
+  verdict natron_vca_revision_c 5 signoff/natron_vca_revision_c.toml &
+  pids+=($!)
+else
+  not_run natron_vca_revision_c "vca_stripe_revision_c did not pass"
+fi
+if [ -n "$top_verdict_pid" ]; then
+  wait "$top_verdict_pid"
+fi
+if [ $revision_b_top_ok -ne 0 ]; then
+  fail natron_vca_revision_b
+elif partition_passed "$part_b_pid" vca_stripe_revision_b; then
+  verdict natron_vca_revision_b 6 signoff/natron_vca_revision_b.toml &
+  pids+=($!)
+else
+  not_run natron_vca_revision_b "vca_stripe_revision_b did not pass"
 fi
 
 # own checks of the routed base levels, beside the revisions' sign-off
@@ -136,6 +181,13 @@ run flat-timing make -C flow flat-timing
 run ir-drop-share make -C flow ir-drop-share
 run clock-report make -C flow clock-report NUM_CORES=6
 run check-floorplan make -C flow check-floorplan check-floorplan-top
+# the base levels' power as sign-off counts it and at the specified SRAM
+# powers alone, from their sign-off runs (both have ended here)
+if [ -n "$top_verdict_pid" ]; then
+  run power-figures make power-figures
+else
+  fail power-figures
+fi
 
 # own checks of the revisions: every chain of their netlists shifts
 if [ $revision_b_ok -eq 0 ]; then
@@ -152,8 +204,9 @@ fi
 run power-grid make -C flow power-grid
 run power-grid-fault make -C flow power-grid-fault
 
+# a branch that was waited on already is not a child any more (status 127)
 for pid in "${pids[@]}"; do
-  wait "$pid"
+  wait "$pid" 2>/dev/null
 done
 
 echo
