@@ -29,6 +29,32 @@ the grid center, so each tile measures within one pixel of the center in x as
 well as in y. The center follows the offset every tile row, so tracking is
 kept for drift of less than about a pixel per tile row.
 
-The design is still above the planned counts at ``N_SHIFT`` = 9; the figures
-of the synthesis at 9 are added below when it has run. Nothing was padded or
-cut to move the count.
+The design is still above the planned counts at ``N_SHIFT`` = 9. Nothing was
+padded or cut to move the count.
+
+Synthesis at N_SHIFT = 9
+------------------------
+
+The flow's synthesis of both levels at ``N_SHIFT`` = 9, from the release 1.0
+run (``make signoff`` of ``e4bf0e3`` from an empty build folder,
+``runs/release.rst``), read from each level's ``1_synth_stat.txt``. Each part
+counts its submodules; the totals leave out the SRAMs (8 in the partition, 3 in
+the top) and, at the top, the four partitions, as sign-off's ``synth_cells``
+does.
+
+=============  ==========  ==========  =================================================
+level          cells       planned     largest parts
+=============  ==========  ==========  =================================================
+vca_stripe     33,089      26,000      correlator 12,472, accumulator with banks 9,027,
+                                       resampler 5,362, map fetch 4,673, own 1,561
+natron_vca     22,295      14,000      drift tracker 9,858, own 4,560, class unit with
+(own logic)                            divider 3,214, registers 2,517, drain arbiter
+                                       1,865, step keeper 286
+=============  ==========  ==========  =================================================
+
+Against the first synthesis at 15, the partition fell by 7,157 cells (the
+correlator by 4,835) and the top's own logic by 7,550 (the drift tracker by
+977). The partition stays 27% above its plan and the top's own logic 59%
+above; the README lists both counts as open. The sign-off runs of release 1.0
+give the same counts (``synth_cells`` 33,089 and 22,295 in
+``runs/signoff.csv``).
