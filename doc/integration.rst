@@ -158,11 +158,9 @@ sum                        2.52%           2.56%           ``make ir-drop-share`
 =========================  ==============  ==============  =======================================
 
 Power comes from the sign-off power analysis at the activity of the bench's
-sustained workload. It is 53.9 mW for one partition and 234.8 mW for the
-top with its four partitions (sign-off runs on the release build,
-``runs/release.rst``). The SRAMs have no power model in the kit, so
-the analysis takes the specification's figures per instance, from
-``signoff/vca_stripe.limits.toml`` and ``signoff/natron_vca.limits.toml``:
+sustained workload, at TT. The specification gives each SRAM an analysis
+power per instance (``[power.macro_mw]`` in ``signoff/vca_stripe.limits.toml``
+and ``signoff/natron_vca.limits.toml``):
 
 ======================  ========  ==============  =============  ============
 SRAM                    mW each   per partition   top's own      in the block
@@ -174,6 +172,32 @@ SRAM                    mW each   per partition   top's own      in the block
 ======================  ========  ==============  =============  ============
 
 That is 6.2 mW per partition and 2.7 mW in the top's column, 27.5 mW in all.
+
+The kit's SRAM views carry internal and leakage power of their own, and
+sign-off adds each SRAM's specified power to the power of its Liberty view.
+At the workload's activity the views give 5.84 mW for each 128x64 register
+file and about 2.99 mW for each 256x64 and 256x32 SRAM and for the 64x28 one,
+so sign-off's figure lies well above the figure at the specified SRAM powers
+alone. Both follow, as ``make power-figures`` (``scripts/power_figures.py``)
+derives them from the ``power/instances.tsv`` tables of the base levels'
+sign-off runs on the release build; the script fails if a table is missing
+or has a line that it cannot read, or if the table and the specified powers
+do not add up to the run's figure.
+
+======================  ==========  ==========  ==========  ========  =================
+mW                      standard    SRAM        SRAM        sign-off  at the specified
+                        cells       views       specified             SRAM powers
+======================  ==========  ==========  ==========  ========  =================
+``vca_stripe``          12.42       35.29       6.20        53.91     18.62
+``natron_vca``, own     7.56        8.95        2.70        19.21     10.26
+whole block                                                 234.85    84.75
+======================  ==========  ==========  ==========  ========  =================
+
+The whole block is the top's own logic and SRAMs and four partitions, each
+counted with its partition's sign-off figure. The static IR drop above was
+analyzed by sign-off at its own power, with the SRAM views' power, so the
+current is the higher of the two and the drops bound those at the specified
+SRAM powers from above.
 
 PLL keep-out
 ------------
