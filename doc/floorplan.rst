@@ -107,3 +107,168 @@ one register-to-register hop across the wire between a partition's east pin
 and the top's column. The partition's own budgets (input and output delay as
 a share of the 943 ps period) are derived from the top's floorplan in
 ``signoff/vca_stripe.toml``.
+
+Spare cells
+-----------
+
+This section is the plan for spare cells in the base of both levels. It is
+not built yet: the releases up to 1.0.1 have no spares, and the figures below
+come from the release 1.0 build (``make signoff`` of ``e4bf0e3``), read from
+its routed databases.
+
+A change that comes after the base masks are made (revision C waits for the
+customer's recipe approval) must then need only metal and via masks. Spare
+gates and flops placed in the base make that possible: the change reconnects
+them, and no cell is added, removed, moved or resized.
+
+What a late change needs
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Two changes of this project show the size:
+
+* revision B adds eight ``XOR2x2`` gates in the partition's accumulator merge
+  logic, all within 5 um of each other around x = 111 um, y = 50 um;
+* revision C adds 21 cells at the top: three flops (``ctrl[12]`` and its
+  snapshot on ``ring_clk``, the core copy on ``clk``) and 18 gates (``OR4``,
+  ``OR3``, ``OA211``, ``AO211``, ``AO21``, ``OA21``, ``AND2``, ``NAND2``,
+  ``NOR2``, inverters, a buffer). Fifteen of them lie within 35 um of
+  x = 245 um, y = 260 um beside the ring node and register file, three beside
+  the class SRAM at x = 255 um, y = 80 um.
+
+Mapped onto two-input gates, revision C's gates come to about 35 (an ``OR4``
+is two ``NOR2`` and a ``NAND2``, an ``OR3`` a ``NOR2``, an inverter and a
+``NAND2``). So a change of this kind needs two or three clusters of about 20
+gates within reach, and flops of the right clock where its registers are.
+
+The mix of one cluster
+~~~~~~~~~~~~~~~~~~~~~~
+
+A cluster is 22 cells in two adjacent rows, LVT like the rest of the logic.
+Widths from the kit's LEF, one row being 0.27 um high:
+
+======================  =====  ===========  ======================================
+cell                    count  width (um)   serves as
+======================  =====  ===========  ======================================
+``NAND2x1``             3      0.324        NAND, AND with an inverter, OR of
+                                            inverted inputs
+``NOR2x1``              3      0.324        NOR, OR with an inverter
+``XOR2xp5``             2      0.486        XOR, parity, compare
+``XNOR2xp5``            1      0.486        XNOR, equality
+``INVx1``               3      0.162        inverter, select of a mux
+``BUFx2``               2      0.270        buffer, a longer wire
+``AO21x1``              1      0.324        AND-OR
+``AO22x1``              2      0.486        AND-OR; with an inverter on the
+                                            select, the 2:1 mux (the kit's
+                                            library has no mux cell)
+``OA21x2``              1      0.378        OR-AND, a register's enable and
+                                            reset
+``TIEHIx1``             1      0.162        constant 1 for a changed input
+``TIELOx1``             1      0.162        ties every spare gate input and
+                                            spare flop's D of the cluster;
+                                            constant 0
+``SDFHx1``              2      1.350        scan flop of the cluster's clock
+======================  =====  ===========  ======================================
+
+That is 9.1 um of row and 2.46 um2 per cluster. The clusters beside the
+top's ring node and register file hold two more ``SDFHx1`` on ``ring_clk``
+(24 cells). No other cluster holds a ``ring_clk`` flop, since ``ring_clk``
+has leaves only there.
+
+Number and pitch
+~~~~~~~~~~~~~~~~
+
+The logic area of a level is its core less the macros with their 2 um halo,
+the top's keep-out with its 2 um row cut, and at the top everything west of
+the partitions' east edge plus halo (the partitions, the channels and the
+west pin margin). The clusters stand on a rectangular grid over the core, a
+cluster at the center of each grid cell; a point that falls in a macro, halo
+or keep-out moves to the nearest site of the logic area. The count aims at
+about 1.5% of the level's cells (taps and fill left out).
+
+==============  ========  ===========  ==========  ============  ==========  =========
+level           cells     logic area   grid        pitch (um)    clusters    spare
+                          (um2)                    x by y                    cells
+==============  ========  ===========  ==========  ============  ==========  =========
+``vca_stripe``  35,899    13,572       8 x 3       25.5 x 29.7   24          528, 1.47%
+``natron_vca``  23,287    18,524       2 x 9       27.0 x 45.0   18          404, 1.73%
+==============  ========  ===========  ==========  ============  ==========  =========
+
+At the top four of the 18 clusters (x = 229.8 and 256.7 um, y = 248.6 and
+293.6 um) lie where the 847 ``ring_clk`` flops lie (x = 224 to 269 um,
+y = 242 to 306 um) and hold the two ``ring_clk`` flops more. The top's grid
+is one cluster row every 45 um in two columns, because its logic area is one
+column 54 um wide.
+
+On that grid no point of the logic area is farther than 22.0 um from a
+cluster's center in the partition and 26.7 um at the top, in a straight
+line (31.0 and 36.5 um along the routing grid). The floorplan check requires
+every point of the logic area to lie within the level's larger pitch
+(29.7 um and 45.0 um) of a cluster's center, in a straight line, and counts
+the spares by kind against this table; it fails on a placement without
+spares.
+
+In a straight line, each of revision C's 15 cells beside the ring node lies
+12 to 21 um from its nearest cluster among those at y = 248.6 and 293.6 um,
+which hold 72 gates, 8 ``ring_clk`` and 8 ``clk`` flops between them; the
+three beside the class SRAM lie 11 to 13 um from the cluster at x = 256.7 um,
+y = 68.6 um. Revision B's XOR gates have three clusters within 30 um, with
+six ``XOR2xp5`` and three ``XNOR2xp5``.
+
+Area and utilization: 24 clusters add 59 um2 to the partition's 18,187 um2
+core, which takes its utilization at placement from 46.0% to about 46.3%,
+inside the floorplan check's 46% plus or minus 2 points. The top's clusters
+add 47 um2 to a column whose cells fill about 19% of its logic area. Outline, pins, macros and
+the power grid do not change, and the RTL stays frozen.
+
+Insertion
+~~~~~~~~~
+
+A script of the flow inserts the clusters after global placement, on both
+levels, finding the logic area by query from the floorplan (core, macros and
+their halos, placement blockages, the partitions' instances at the top),
+before detailed placement legalizes every cell:
+
+* every input of a spare gate and the D pin of every spare flop go to the
+  cluster's ``TIELOx1``; outputs stay open; the gates and both tie cells are
+  ``dont_touch``, so that repair and buffer removal leave them;
+* spare flops are not ``dont_touch``, because a ``dont_touch`` flop stops the
+  tree builder. Their clock pins join the net of their clock (``clk``, or
+  ``ring_clk`` in the four ring clusters) before the tree is built, so the
+  tree hangs them on leaves of their domain; their scan enable joins
+  ``scan_en``;
+* the scan stage takes spare flops into the chains like every other flop, in
+  clock-leaf order and in the chain of their clock, so manufacturing test
+  covers them and a spare flop that becomes a register is already in a
+  chain. The partition's four chains grow by 12 flops each; the top's
+  ``ring_clk`` chain by 8, its three ``clk`` chains by 12 each. Scan shift
+  goes through every chain, spare flops included.
+
+Spare flops add about 92 clock sinks in all (48 in a partition, 44 at the
+top) to trees of 7,220 and 3,879 flops.
+
+Revision C on the spares
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+On revision B's top of the new base, revision C maps its changed logic onto
+the spare kinds of the table (two-input gates, AND-OR, OR-AND, inverters,
+buffers, XOR), picks for each mapped gate the nearest free spare of its kind,
+and reconnects: the new registers are spare flops of their domain
+(``ctrl[12]`` and its snapshot on ``ring_clk``, the core copy on ``clk``),
+already on their clock leaves and in their chains. The flops have only
+``QN``, so the mapping absorbs the inversion. No cell is added, removed,
+moved or resized, so ``make -C flow eco-count-c`` reports 0 cells added or
+moved and names the spares used.
+
+The change is routed on M1 to M4 with V1 to V3. Its sign-off configuration
+keeps ``base_layers`` under ``[frozen]`` with ``ports``, ``pins``,
+``pin_order``, ``outline``, ``placement`` and ``clock_tree`` and no
+``except`` entry, and holds V4, M5, V5, M6, V6 and M7 under ``layers``. A
+net whose old wiring uses a held layer is not rerouted: the ECO keeps its
+wiring and connects to it below M5, or the script stops and names it. The
+record gives the masks that change (M1 to M4, V1 to V3 as the routing shows)
+and why each is needed.
+
+If a part of revision C cannot be made from spares within reach at the clock
+period, the cause is recorded and the all-layer script stays the revision.
+Revision B stays an all-layer change, because it belongs to the next
+stepping.
