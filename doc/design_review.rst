@@ -160,3 +160,133 @@ plusarg in ``designs/natron_vca.json``.
      - model self-test; class unit unit test
 
 R2-6 was found while working R2-5 through the class unit.
+
+Spare cells
+-----------
+
+The plan of spare cells for release 1.1 (``doc/floorplan.rst``, section Spare
+cells) was read for faults by a reviewer who had no part in it, given the
+statement of work, the change request and the floorplan alone. The reviewer
+worked a spare too far from its logic, a spare flop on the wrong clock or
+chain, and a change that needs a held layer through the plan, recomputing its
+areas, counts and distances from the kit's LEF and Liberty. The plan was then
+changed for each finding. Release 1.1 is not built yet, so the last column
+names the check or run that is to cover each finding; none of them has run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 7 33 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - to be covered by
+   * - SP-1
+     - Nothing holds M5 and above while the change is routed. An ECO that
+       destroys and reroutes every touched net loses their M5 and M6
+       segments, the router also moves neighbouring nets, and a connection
+       to an old M5 wire needs a new V4 cut, which is held. The class SRAM's
+       ``ce_in`` and ``we_in`` are M4 pins, so a cut there can need V4.
+     - high
+     - Revision C is routed in a scratch session from the DEF with every
+       other net made special, only the changed nets routed with M4 as
+       their top layer, and their wiring spliced back. A pre-check lists
+       each touched net as a tap or a cut with the layers of its old wiring
+       there and stops on any that needs V4 or above. No fill is removed and
+       no detailed placement runs. The ``[frozen]`` start is revision B's
+       final top of the new base.
+     - revision C's frozen check (``base_layers`` and ``layers``), with
+       ``nets_rerouted`` equal to the pre-check's list
+   * - SP-2
+     - With the core copy in a ring cluster, its path to the class SRAM's
+       enables is about 171 um at 943 ps on M1 and M3 alone, beyond what one
+       spare drives inside the 320 ps slew limit. With the flop beside the
+       SRAM, the minimum delay into ``we_in`` at FF is about 57 ps against
+       50 ps of SRAM hold and 8 ps of uncertainty.
+     - medium
+     - The core copy is the spare flop of the cluster beside the class SRAM.
+       The long wire is then the crossing from the ``ring_clk`` snapshot,
+       bounded at 943 ps without clock latency and with no hold check,
+       driven through spare ``BUFx2`` at the clusters on its way. A spare
+       buffer of that cluster goes into the ``we_in`` path if hold needs it.
+     - revision C's sign-off (slack at SS and FF on ``ce_in`` and ``we_in``,
+       slew of the new nets, the crossing bound); a placement-stage estimate
+       before routing
+   * - SP-3
+     - The plan's reach was measured in straight lines through macros, which
+       block M1 to M4. The centers pushed out of banks 1 and 2 leave the
+       8 um channel between them bare: (128.58, 1.08) is 57.2 um of route
+       from the nearest cluster. A center on a halo's edge puts half a
+       cluster into the halo.
+     - medium
+     - Reach is a route distance around macros, halos and the keep-out. A
+       center must hold a whole cluster footprint clear of them, and a
+       cluster is added where any point is still out of reach (one in the
+       bank channel of the partition).
+     - the floorplan check, which computes the route distance and reports the
+       worst point
+   * - SP-4
+     - At thresholds of 29.7 and 45.0 um, deleting any one cluster still
+       passes in 18 of 24 cases in the partition and 17 of 18 at the top, and
+       a top without a ring cluster passes.
+     - medium
+     - The check's bound is the plan's worst route distance plus 1 um
+       (29.5 and 40.0 um). It also holds each cluster's cells within 5 um of the cluster's planned
+       center and every ``ring_clk`` spare flop inside the ring region.
+     - the floorplan check, seen to fail on a placement without spares and on
+       one with one cluster taken out
+   * - SP-5
+     - The plan did not say how the new registers get their enable and
+       reset. Spare flops are on ungated leaves and ``SDFHx1`` has neither a
+       reset nor ``Q``.
+     - medium
+     - All three registers are made as at 1.0, with a synchronous reset
+       (``ctrl[12]``) or none and an enable that recirculates ``QN`` through
+       spare gates. None has a clock gate or an asynchronous reset, since the
+       design has no asynchronous reset on a scan flop.
+     - revision C's ``equiv``; the bench's ring write and read of ``ctrl[12]``;
+       the four-state reset check on revision C's netlist
+   * - SP-6
+     - One ``TIELOx1`` ties 39 input pins of a cluster (41 in a ring
+       cluster), which a fanout limit or repair can catch.
+     - low
+     - Two ``TIELOx1`` in each cluster, at most 21 pins each.
+     - the base's sign-off (``electrical``, fanout) and a count of the pins
+       on each tie net after repair
+   * - SP-7
+     - ``XOR2xp5`` takes 134 ps at SS against 68 ps for revision B's
+       ``XOR2x2``, so a change of revision B's kind on the merge path could
+       not be made from the mix.
+     - low
+     - The clusters hold ``XOR2x2``. Revision B stays an all-layer change.
+     - the partition's timing at placement with the spares in
+   * - SP-8
+     - The held layers left out V7, M8, V8, M9, V9 and Pad of the kit.
+     - low
+     - Every layer from V4 up is held.
+     - revision C's frozen check, with the full list in its configuration
+   * - SP-9
+     - The ring-side distances held only at particular cell positions, which
+       the plan did not give: a point in the ``ctrl[12]`` region is 26.1 um
+       from every ring cluster.
+     - low
+     - The distances are stated at the cells' placed positions at 1.0, and
+       the revision names each spare that it uses with its distance.
+     - ``make -C flow eco-count-c`` of revision C
+   * - SP-10
+     - The stage of insertion was not named. CI stops after placement, and
+       the chains are stitched right after global placement, so a later
+       insertion leaves the spares out of CI's check and out of the chains.
+     - low
+     - The spares are inserted in the placement stage right after global
+       placement, ahead of the chain stitch.
+     - CI's floorplan check (spare counts and chain lengths); scan shift
+       through every chain
+
+The reviewer found no fault in the mix's size and area, the utilization
+(46.3% at placement for the mix reviewed; 46.4% with the second tie cell,
+the faster XOR and the added cluster), the cell shares, the flop and chain counts, shift hold
+between neighbouring spare flops, the mapping of revision C's gates onto the
+mix (27 gates), the layers that a reconnection needs (M1 to M4, V1 to V3),
+and the ``ring_clk`` spares' places.
