@@ -60,11 +60,22 @@ top, release 1.0 e4bf0e3         routed      +17.1     0        +0.4      0 GRT 
                                                                                                    +0.4 ps, DEF as
                                                                                                    d4d822f
 revision C, release 1.0          routed      +17.2     0        +0.4      0 GRT              0     21 cells added
+make signoff of da9b749          routed      as 1.0    0        as 1.0    0 GRT              0     five PASS, revision
+(not on this machine)                                                                              C's top FAIL (order)
+stripe, release 1.0.1 853b677    routed      +42.4     0        +2.5      0 GRT              0     as 6bd2cd9, same
+                                                                                                   database
+top, release 1.0.1 853b677       global      -5.1      -5.8     +1.1      0 GRT              not   31,034 cells
+                                 route                                                       run
+top, release 1.0.1 853b677       routed      +21.6     0        +0.2      0 GRT              0     sign-off +21.2 /
+                                                                                                   +0.2 ps
+revision C, release 1.0.1        routed      +21.9     0        +0.3      0 GRT              0     21 cells added
 ===============================  ==========  ========  =======  ========  =================  ====  ===================
 
 The records of these runs are ``stripe_placement.rst``,
 ``top_placement.rst``, ``stripe_route.rst``, ``top_route.rst`` and
 ``stripe_closure.rst``, ``top_rebuild.rst``, ``top_closure.rst``, ``clean_rebuild.rst``,
 ``revision_b.rst``, ``revision_c.rst``, ``release_trial.rst`` (the first
-release run, of ``d4d822f``) and ``release.rst`` (release 1.0, ``e4bf0e3``). Both levels pass ``scripts/check_floorplan.tcl`` and
+release run, of ``d4d822f``), ``release.rst`` (release 1.0, ``e4bf0e3``) and
+``release_1_0_1.rst`` (the failed run of ``da9b749`` and release 1.0.1,
+``853b677``). Both levels pass ``scripts/check_floorplan.tcl`` and
 give SIGNOFF PARTIAL, with nothing failing, in the early sign-off run.

@@ -178,6 +178,32 @@ The top's one failing item::
    FAIL  electrical   12 of 13 items passed, 1263 s
            fail port_buffers: 4 ports meet logic with no buffer or pad between: pix0_valid, pix1_valid, pix2_valid, pix3_valid
 
+Release 1.0.1
+-------------
+
+One ``make signoff`` of ``853b677`` from an empty build folder, unfinished
+(``release_1_0_1.rst``, with each run's start, end and last line, and the
+failed run of ``da9b749`` before it). Every configuration ran once, with
+``--release``, and each top only after its partition had passed.
+
+======================================  ============================================
+configuration                           verdict
+======================================  ============================================
+``vca_stripe.toml``, ``-j 4``           SIGNOFF PASS, 29 passed, release bars;
+                                        setup +42.4 ps, hold +2.5 ps, 53.91 mW
+``natron_vca.toml``, ``-j 7``           SIGNOFF PASS, 30 passed, release bars;
+                                        setup +21.2 ps, hold +0.2 ps, 234.86 mW,
+                                        DRC 3 of 3 in 4,152 s
+``vca_stripe_revision_b.toml``,         SIGNOFF PASS, 30 passed, release bars
+``-j 2``
+``vca_stripe_revision_c.toml``,         SIGNOFF PASS, 30 passed, release bars
+``-j 2``
+``natron_vca_revision_b.toml``,         not finished at landing: 27 passed, none failed
+``-j 6``
+``natron_vca_revision_c.toml``,         not finished at landing: 26 passed, none failed
+``-j 5``
+======================================  ============================================
+
 Release 1.0
 -----------
 
