@@ -16,6 +16,16 @@ another run. Its partition database is byte for byte the one of flow
 flow still hold, and its top and revisions have the DEF and netlist of the
 first release run (``d4d822f``), whose figures this build repeated exactly.
 
+Release 1.0.1 (``853b677``, ``runs/release_1_0_1.rst``) is the same design,
+built and signed off by a ``make signoff`` that waits for each partition's
+verdict before its top's; its run had signed off the base levels and the
+revisions' partitions, but not yet the revisions' tops. Its partitions are
+byte for byte those of release 1.0. Its
+top's layout differs from the clock tree's detailed placement on, so its
+top's figures differ a little: setup +21.2 ps at SS and hold +0.2 ps at FF in
+sign-off (release 1.0: +16.2 and +0.4 ps), the same IR drop, and power as in
+the table below. Its hand-off views and their read-back are in its record.
+
 Hand-off views
 --------------
 
@@ -180,7 +190,7 @@ file and about 2.99 mW for each 256x64 and 256x32 SRAM and for the 64x28 one,
 so sign-off's figure lies well above the figure at the specified SRAM powers
 alone. Both follow, as ``make power-figures`` (``scripts/power_figures.py``)
 derives them from the ``power/instances.tsv`` tables of the base levels'
-sign-off runs on the release build; the script fails if a table is missing
+sign-off runs of release 1.0.1; the script fails if a table is missing
 or has a line that it cannot read, or if the table and the specified powers
 do not add up to the run's figure.
 
@@ -189,12 +199,13 @@ mW                      standard    SRAM        SRAM        sign-off  at the spe
                         cells       views       specified             SRAM powers
 ======================  ==========  ==========  ==========  ========  =================
 ``vca_stripe``          12.42       35.29       6.20        53.91     18.62
-``natron_vca``, own     7.56        8.95        2.70        19.21     10.26
-whole block                                                 234.85    84.75
+``natron_vca``, own     7.57        8.95        2.70        19.21     10.27
+whole block                                                 234.86    84.76
 ======================  ==========  ==========  ==========  ========  =================
 
 The whole block is the top's own logic and SRAMs and four partitions, each
-counted with its partition's sign-off figure. The static IR drop above was
+counted with its partition's sign-off figure. Release 1.0's runs gave the
+same figures within 0.01 mW. The static IR drop above was
 analyzed by sign-off at its own power, with the SRAM views' power, so the
 current is the higher of the two and the drops bound those at the specified
 SRAM powers from above.

@@ -11,52 +11,64 @@ classifies each finished contact against its class mean and streams open and
 short candidates to defect review. The specification is `doc/spec.rst`, the
 ports and registers `doc/interface.rst`, the floorplan `doc/floorplan.rst`,
 the integration notes `doc/integration.rst` and the review of the plan
-`doc/design_review.rst`. The picture is the routed top of the release build
+`doc/design_review.rst`. The picture is the routed top of release 1.0
 (partitions black, the top's own logic coloured by unit); the partition's is
 `runs/vca_stripe_route.png`.
 
-**State: release 1.0, commit `e4bf0e3`. One `make signoff` of that commit
-from an empty build folder (10:22 to 15:15 UTC on 24 December 2026) gave
-SIGNOFF PASS with the release bars (`--release`) for all six configurations,
-`vca_stripe`, `natron_vca` and both revisions of each, and every own check
-passed (`runs/release.rst`). The hand-off of every revision and level was
-made from that build and read back in plain OpenSTA.**
+**State: release 1.0 (`e4bf0e3`) stands; release 1.0.1 (`853b677`) is
+being signed off. `make signoff` of `853b677` started at 19:50 UTC on
+24 December 2026 from an empty build folder, on 15 cores and 48 GB. By
+01:10 it had given SIGNOFF PASS with the release bars for `vca_stripe`,
+`natron_vca`, `vca_stripe_revision_b` and `vca_stripe_revision_c`, and every
+own check had passed. The tops of revisions B and C had passed 27 and 26
+checks, with none failed, and were still in their design rule check and
+mutants (`runs/release_1_0_1.rst`). The commit's `make signoff` starts a
+top's sign-off only after the partition that it places has passed, so the
+order no longer depends on which branch ends first. The hand-off of every
+revision and level was made from that build and read back in plain
+OpenSTA.**
 
-The RTL is frozen at `aec2f53` with the outline (specification, section RTL
-freeze and outline). The frozen base of the revisions is the release build's
-partition and top, `build/LEVEL/5_3_eco.odb`; the partition is byte for byte
-the one of flow `6bd2cd9`, and the top and both revisions have the DEF and
-netlist of the first release run (`d4d822f`, `runs/release_trial.rst`).
-Later commits change only CI's script and the documents.
+Release 1.0 is commit `e4bf0e3` with its record `runs/release.rst`; release
+1.0.1 is the same design. The RTL is frozen at `aec2f53` with the outline
+(specification, section RTL freeze and outline). The frozen base of the
+revisions is the release build's partition and top,
+`build/LEVEL/5_3_eco.odb`. The partition is byte for byte the one of flow
+`6bd2cd9` in both releases. The top's layout of 1.0.1 differs from 1.0's
+from the clock tree's detailed placement on (below). Release 1.1, with spare
+cells in the base and revision C as a metal-only change, is planned
+(`doc/floorplan.rst`, section Spare cells, and its review in
+`doc/design_review.rst`) and not built.
 
 ## Targets
 
-Every figure is from the build of release 1.0: `make signoff` on commit
-`e4bf0e3` from an empty build folder, and the sign-off runs in it
-(`runs/release.rst`). Sign-off figures are in `runs/signoff.csv`, which the
-release run's `record` checks compared and found within 2%.
+Every figure is from the build of the release 1.0.1 run: `make signoff` on
+commit `853b677` from an empty build folder, and the sign-off runs in it
+(`runs/release_1_0_1.rst`). Where the revisions' tops had not finished, the
+figure is release 1.0's and says so. Sign-off figures are in `runs/signoff.csv`, which
+the run's `record` checks compared and found within 2% (a slack within 2% of
+the period).
 
 | target | limit | measured on the release build | source | state |
 |---|---|---|---|---|
-| core clock | 1.06 GHz (0.943 ns), SS, 5% OCV, 28 ps | partition setup +42.4 ps; top +16.2 ps; revision B's top +16.2 ps, revision C's +16.3 ps | sign-off runs | met |
+| core clock | 1.06 GHz (0.943 ns), SS, 5% OCV, 28 ps | partition setup +42.4 ps; top +21.2 ps; revision B's top +21.2 ps and revision C's +21.9 ps in the flow's own extraction (release 1.0 sign-off: +16.2 and +16.3 ps) | sign-off runs | met |
 | ring clock | 125 MHz | no ring_clk path misses | top's sign-off run | met |
-| hold | 8 ps, SS, TT and FF | partition +2.5 ps; top +0.4 ps (FF) | sign-off runs | met |
-| clock-pin slew | 60 ps at TT | both levels pass; worst leaf slew at SS 25.0 ps (partition) and 28.8 ps (top) | sign-off runs; `make clock-report` | met |
+| hold | 8 ps, SS, TT and FF | partition +2.5 ps; top +0.2 ps (FF) | sign-off runs | met |
+| clock-pin slew | 60 ps at TT | both levels pass; worst leaf slew at SS 25.0 ps (partition) and 28.7 ps (top) | sign-off runs; `make clock-report` | met |
 | throughput | 16 pixels per cycle | 16.000 (workload), 16.000 (dense map of DR-9) | bench `test=workload`, `test=dense`, sign-off runs | met in RTL and gate simulation |
-| power | analysis at the specified macro powers | 53.9 mW a partition; 234.8 mW in all | sign-off runs | measured |
+| power | analysis at the specified macro powers | at the specified SRAM powers alone 18.6 mW a partition and 84.8 mW in all; sign-off, which adds them to the SRAM views' own power, 53.9 and 234.9 mW | sign-off runs, `make power-figures` | measured |
 | drift loop | at most 20 cycles | 18 | `tests/drift_loop/run.sh` | met in RTL simulation |
 | accumulator read-modify-write | one cycle | one cycle with whole-word forwarding | bench `test=hazards`; accumulator unit test | met in RTL simulation |
 | partition size | about 26,000 cells | 33,089 synthesized, 39,345 with taps, tree and repair after global route (`N_SHIFT` = 9) | `runs/sizing.rst`, `5_1_grt.rpt` | over; see below |
-| top's own logic | about 14,000 cells | 22,295 synthesized, 31,038 after global route | top's sign-off run, `5_1_grt.rpt` | over; see below |
+| top's own logic | about 14,000 cells | 22,295 synthesized, 31,034 after global route | top's sign-off run, `5_1_grt.rpt` | over; see below |
 | partition utilization | 46% | 46.0% at placement in the frozen core, 48.3% routed (hold cells) | `scripts/check_floorplan.tcl`, sign-off run | met at placement |
 | outline | about 3:2 | die 271.30 x 407.16 um (110,463 um2, 1.50), partition 206.28 x 91.26 um | `scripts/check_floorplan.tcl` | fixed at RTL freeze |
 | channels | at most 12 um | 10 um | `scripts/check_floorplan.tcl` | met |
 | PLL keep-out | 35 x 35 um, no instance or routing | no instance, wire or via in it | `scripts/check_layout.tcl` | met |
-| SLVT share | at most 28% of cells | 0.1% of the whole design's 166,883 cells (partition 0.0%) | `scripts/check_layout.tcl` | met |
+| SLVT share | at most 28% of cells | 0.1% of the whole design's 166,879 cells (partition 0.0%) | `scripts/check_layout.tcl` | met |
 | static IR drop | 3% per rail (1.0% partition, 2.0% top) | partition 0.70% (VDD) and 0.74% (VSS); top 1.81% and 1.82%; sum 2.52% and 2.56% | sign-off runs, `scripts/ir_drop_share.py` | met |
 | DRC, LVS | kit deck clean | DRC and LVS pass at both levels of the base and of both revisions (LVS traces metal to the cells' pins, since the kit has no LVS deck) | sign-off runs | met |
 | scan | every chain shifts | partition 4 x 1,805 flops; top 16 x 1,805 + 1,010 + 1,011 + 1,011 + 847; revision C's top 1,012 and 849 in its last two chains | `tests/scan_shift/run.sh` on the final netlists | met |
-| flat timing | hierarchy timed flat | flat setup +20.4 ps (SS), hold +14.7 ps (SS) and +0.4 ps (FF) | `scripts/flat_timing.tcl` | met |
+| flat timing | hierarchy timed flat | flat setup +12.7 ps (SS), hold +12.9 ps (SS) and +0.2 ps (FF) | `scripts/flat_timing.tcl` | met |
 | mutants | 26 of 30, 14 of 20 control | partition 29 of 30; top 26 of 30, control 17 of 20 | sign-off runs, `runs/mutants.rst` | met |
 | coverage | 90% lines and branches | 100% lines and branches at both levels | sign-off runs | met |
 | ECO cells, revision B | at most 300 in the partition | 8 added, 8 removed, 0 resized or moved | `make -C flow eco-count-b` | met |
@@ -71,17 +83,19 @@ nearest their planned counts, and both are still above them
 
 ## Sign-off runs
 
-All in the release run of `e4bf0e3` (`runs/release.rst`), each the
-configuration's only run on that build, with `--release`.
+All in the run of `853b677` (`runs/release_1_0_1.rst`), each the
+configuration's only run on that build, with `--release`. Each top started
+only after its partition's run had passed. The base's and every revision's
+verdicts of release 1.0 are in `runs/release.rst`.
 
 | level | verdict | run |
 |---|---|---|
-| `vca_stripe` | **SIGNOFF PASS**, 29 passed (record 19 of 19) | 11:30 to 12:14 UTC, 4 jobs |
-| `natron_vca` | **SIGNOFF PASS**, 30 passed (record 20 of 20) | 12:35 to 13:45, 7 jobs |
-| `vca_stripe_revision_b` | **SIGNOFF PASS**, 30 passed (record 20 of 20) | 12:35 to 13:40, 3 jobs |
-| `natron_vca_revision_b` | **SIGNOFF PASS**, 31 passed (record 21 of 21) | 13:45 to 15:10, 6 jobs |
-| `vca_stripe_revision_c` | **SIGNOFF PASS**, 30 passed (record 20 of 20) | 13:40 to 14:49, 3 jobs |
-| `natron_vca_revision_c` | **SIGNOFF PASS**, 31 passed (record 21 of 21) | 13:35 to 15:15, 5 jobs |
+| `vca_stripe` | **SIGNOFF PASS**, 29 passed | 20:55 to 21:49 UTC, 4 jobs |
+| `natron_vca` | **SIGNOFF PASS**, 30 passed | 22:14 to 23:23, 7 jobs |
+| `vca_stripe_revision_b` | **SIGNOFF PASS**, 30 passed | 22:14 to 23:42, 2 jobs |
+| `natron_vca_revision_b` | not finished at landing: 27 passed, none failed; DRC and mutants running | from 23:44, 6 jobs |
+| `vca_stripe_revision_c` | **SIGNOFF PASS**, 30 passed | 22:14 to 23:44, 2 jobs |
+| `natron_vca_revision_c` | not finished at landing: 26 passed, none failed; DRC and mutants running | from 23:44, 5 jobs |
 
 ## What is closed and what is open
 
@@ -101,15 +115,36 @@ own check: scan shift through every chain of both base levels and both
 revisions, the layout and floorplan checks, the clock report, the drift loop,
 the reset check, flat timing, the IR-drop share per rail, and the revisions'
 frozen power grid (`make -C flow power-grid`, seen to fail on a grid with one
-strap taken out).
+strap taken out), and the power figures (`make power-figures`, whose CI test
+feeds it bad tables).
 
 `signoff/pending` is empty.
 
 Open, and known weaknesses:
 
-- The top's hold margin is +0.4 ps at FF in sign-off and in flat timing, on
-  the path into `wd_in[34]` of a candidate-buffer SRAM; it passes, with no
-  room left.
+- Release 1.0.1 is not made. Its `make signoff` (above) had not finished the
+  sign-off of revision B's and revision C's tops when this was landed, and
+  it stops with the session. The next `make signoff` of this design must run
+  whole again.
+- The worst setup path at the top is +21.2 ps at SS, from `pix1_valid`
+  (380 ps input budget) through the port buffer chain across the partition
+  stack into `u_step_keeper/hold[2]`. In release 1.0 it was +16.2 ps from
+  `cand_ready` (510 ps budget) into `u_cand_buffer.read_pointer[2]`, whose
+  clock arrives about 75 ps before the mean arrival that the budget counts
+  from. A later leaf for that register, or faster cells on the six gates
+  after `cand_ready`, would give margin; both paths are met.
+- The top's hold margin is +0.2 ps at FF in sign-off (+0.4 ps in release
+  1.0), from `u_class_unit/write_tag[22]` into `wd_in[34]` of a
+  candidate-buffer SRAM. A delay cell on that input by ECO would give room;
+  it passes, with no room left.
+- The top does not repeat exactly from an empty build folder: in release
+  1.0.1 the detailed placer's mirroring step after the clock tree mirrored
+  one cell fewer than in release 1.0, and the layout differs from there on
+  (global route -5.1 ps where 1.0 had +10.7 ps; routed +21.6 / +0.2 ps in
+  the flow's extraction). The cause inside the placer was not traced. The
+  partition repeats byte for byte.
+- Spare cells (release 1.1) are planned and reviewed, not built; revision C
+  is still an all-layer change of 21 added cells.
 - On the clustered case revision B gives 12.56 pixels per cycle against
   12.21 for the base. This is a measurement, since the 16-pixel goal is on a
   conflict-free map: the column term separates only the beats that cross a
@@ -124,8 +159,8 @@ Open, and known weaknesses:
   one procedure yet.
 - Mutants that survive at the top (4 of 30, 3 of 20 control) are listed in
   the sign-off report and `runs/mutants.rst`; they still want better tests.
-- The top's database and GDS differ in their bytes from one build to the
-  next while DEF, netlist and figures repeat; the cause was not traced.
+- The databases and GDS files differ in their bytes from one build to the
+  next even where DEF and netlist repeat; the cause was not traced.
 
 ## Using it
 
@@ -142,12 +177,13 @@ project needs for every check it makes.
 | `make unit`, `make xcheck` | unit benches; four-state reset check in Icarus |
 | `make` | both levels to GDS |
 | `make handoff` | views for chip integration (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC of each mode, manifest) of every revision and level in `build/handoff/REVISION/LEVEL`; `make handoff-vca_stripe` and `make handoff-natron_vca` for the base alone |
-| `make signoff` | every level of the base and of revisions B and C from an empty build, `signoff run` at each and every own check, in branches side by side with pinned threads (`scripts/signoff_all.sh`); 4 h 53 min on 15 cores and 48 GB in the release run. Each verdict applies `--release`, which compares the main figures with `runs/signoff.csv`; a level whose figures are new or have moved is recorded first with `signoff run signoff/NAME.toml --record` |
+| `make signoff` | every level of the base and of revisions B and C from an empty build, `signoff run` at each and every own check, in branches side by side with pinned threads (`scripts/signoff_all.sh`); a top's run starts once its partition's has passed; 4 h 53 min for release 1.0, and over 5 h 20 min for the run of `853b677` on 15 cores and 48 GB (the revisions' tops had not ended then). Each verdict applies `--release`, which compares the main figures with `runs/signoff.csv`; a level whose figures are new or have moved is recorded first with `signoff run signoff/NAME.toml --record` |
 | `make synth`, `make place` | synthesis; the partition through placement |
 | `make check-floorplan`, `make check-layout` | floorplan and scan targets on the placed partition; layout targets on both routed levels |
 | `make scan-shift`, `make flat-timing`, `make ir-drop-share` | own checks of the routed levels |
 | `make signoff-function`, `make early` | the `signoff` groups that CI runs |
 | `make clock-report` | clock arrival, skew and leaf slew of both routed levels |
+| `make power-figures` | each level's power as sign-off counts it and at the specified SRAM powers alone, from the base levels' sign-off runs (`scripts/power_figures.py`) |
 | `make revision-b-src`, `make revision-c-src` | patched source copies of the revisions, each made once per content and reached by the link `build/revision_b/src` or `build/revision_c/src` |
 | `make -C flow revision-b`, `make -C flow eco-count-b` | revision B on the base partition's routed database in `build/revision_b`; its cell count against the base |
 | `make -C flow revision-b-top` | revision B's top: the base top on revision B's partition, its GDS streamed again |
