@@ -1,9 +1,10 @@
 Release 1.0.1
 =============
 
-Release 1.0.1 is release 1.0's design, signed off by a ``make signoff`` whose
-order no longer rests on which branch finishes first. Release 1.0
-(``e4bf0e3``, ``release.rst``) stays as it is.
+Release 1.0.1 is release 1.0's design, to be signed off by a ``make
+signoff`` whose order no longer rests on which branch finishes first. Its
+first run had not finished when this was landed (below), so it is not made
+yet. Release 1.0 (``e4bf0e3``, ``release.rst``) stays as it is.
 
 The run that failed
 -------------------
