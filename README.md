@@ -155,8 +155,10 @@ Open, and known weaknesses:
   `runs/sizing.rst`).
 - `duplicates` finds the database-opening block of `scripts/power_grid.tcl`
   repeated in shape from `scripts/eco_count.tcl`, and a block of
-  `flow/scripts/revision_b.tcl` repeated in `revision_c.tcl`; neither is
-  one procedure yet.
+  `flow/scripts/revision_b.tcl` repeated in `revision_c.tcl`, and the
+  blocks of `scripts/signoff_all.sh` that start revision B's and revision C's
+  tops' sign-off; none is one procedure yet, so that the scripts stay those
+  of the run.
 - Mutants that survive at the top (4 of 30, 3 of 20 control) are listed in
   the sign-off report and `runs/mutants.rst`; they still want better tests.
 - The databases and GDS files differ in their bytes from one build to the
