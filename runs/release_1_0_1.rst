@@ -78,7 +78,7 @@ The run of 1.0.1
 ``make signoff`` was started on ``853b677`` at 19:50:53 UTC on 24 December
 2026 in a fresh clone with an empty build folder (``build`` a link to a new
 folder under ``/var/cache``), beside the locked limits, first and with
-nothing heavy beside it, on the same kind of machine (15 cores, 48 GB). By 01:10,
+nothing heavy beside it, on the same kind of machine (15 cores, 48 GB). By 00:55,
 when this was landed, it had given SIGNOFF PASS for four configurations and
 passed every own check. The tops of revisions B and C had passed 27 and 26
 checks, none failed, with their design rule check (230 windows, 142 and 91

@@ -18,7 +18,7 @@ the integration notes `doc/integration.rst` and the review of the plan
 **State: release 1.0 (`e4bf0e3`) stands; release 1.0.1 (`853b677`) is
 being signed off. `make signoff` of `853b677` started at 19:50 UTC on
 24 December 2026 from an empty build folder, on 15 cores and 48 GB. By
-01:10 it had given SIGNOFF PASS with the release bars for `vca_stripe`,
+00:55 on 25 December it had given SIGNOFF PASS with the release bars for `vca_stripe`,
 `natron_vca`, `vca_stripe_revision_b` and `vca_stripe_revision_c`, and every
 own check had passed. The tops of revisions B and C had passed 27 and 26
 checks, with none failed, and were still in their design rule check and
