@@ -372,8 +372,9 @@ the model and the bench follow.
   of each ``corr_sum`` entry.
 * Step keeping counts transfers at the top's ``pixN`` ports, because
   ``sts_beat`` arrives a cycle late and the loop through ``cfg_hold`` would
-  then let a stripe lead by three beats. Leads saturate at 3 and are cleared by
-  a reset or a flush.
+  then let a stripe lead by three beats. Leads saturate at 3. A reset clears
+  them, and a flush clears them two cycles after it reaches the core, once
+  the stripes have taken the last beats of the old scan.
 * A stripe may be enabled only between scans. Disabling one in mid-scan lets
   the others go on, but enabling it again before a flush leaves it behind
   by more than the step keeper can make up, and it is then held. A stripe

@@ -19,6 +19,22 @@ module vca_step_keeper (
   logic signed [3:0] lead_next [4][4];
   logic [3:0] hold_next;
   logic [3:0] active;
+  logic [1:0] restart_q;
+  logic       clear;
+
+  // restart is the flush in the cycle in which it reaches the core. The
+  // stripes still take beats of the old scan for two more cycles: the flush
+  // passes the cfg_flush register and the partition's input register before
+  // the pix_ready register falls. The leads and holds are cleared after the
+  // last of those beats, so that the new scan starts level.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      restart_q <= '0;
+    end else begin
+      restart_q <= {restart_q[0], restart};
+    end
+  end
+  assign clear = restart_q[1];
 
   // A stripe still takes beats for two cycles after cfg_en falls, so it takes
   // part while it shows pix_ready. Leads are kept while stripes are disabled,
@@ -58,7 +74,7 @@ module vca_step_keeper (
     for (int s = 0; s < 4; s++) begin
       for (int j = 0; j < 4; j++) begin
         if (s < j) begin
-          if (!rst_n || restart) begin
+          if (!rst_n || clear) begin
             lead[s][j] <= '0;
           end else if (lead_next[s][j] > 4'sd3) begin
             lead[s][j] <= 3'sd3;
@@ -73,7 +89,7 @@ module vca_step_keeper (
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n || restart) begin
+    if (!rst_n || clear) begin
       hold <= '0;
     end else begin
       hold <= hold_next;
