@@ -116,7 +116,7 @@ address  name          type  reset     fields
                                        12 freeze_flagged (reserved for revision C, reads 0)
 0x002    OFS           RW    0         9:0 ofs_x, 25:16 ofs_y; a write loads the offset and the filter state
 0x003    OFS_NOW       RO    0         9:0 ofs_x, 25:16 ofs_y driven to the stripes, copied from the core
-0x004    CMD           WO    0         0 flush: start a flush of all four stripes; 1 clear the sticky flags
+0x004    CMD           WO    0         0 flush: start a flush of all four stripes; 1 clear the sticky flags; reads 0
 0x005    STATUS        RO              0 core_ready, 1 busy, 2 flushing, 3 flush_done (sticky),
                                        7:4 marker_err per stripe (sticky), 11:8 row_skip per stripe (sticky)
 0x006    MAP_ADDR      RW    0         8:0 map word address
@@ -125,18 +125,23 @@ address  name          type  reset     fields
 0x009    CLASS_ADDR    RW    0         5:0 class
 0x00A    CLASS_DATA    RW    0         27:0 {mean[11:0], open_margin[7:0], short_margin[7:0]}; a write posts it
 0x010+i  CLASS_OF      RW    0         i = 0..7: classes of contacts 4i to 4i+3 in 5:0, 13:8, 21:16, 29:24
-0x020    CONTACTS      RO    0         contacts classified since the core reset, wrapping
-0x021    CANDIDATES    RO    0         candidate records written since the core reset, wrapping
+0x020    CONTACTS      RO    0         31:0 contacts classified since the core reset, wrapping
+0x021    CANDIDATES    RO    0         31:0 candidate records written since the core reset, wrapping
 =======  ============  ====  ========  =======================================================================
 
 A write of ``CTRL``, ``OFS``, ``CMD`` or ``CLASS_OF`` is copied to the core
-by the settings handshake, within about 4 ``ring_clk`` cycles. Writes that
-come faster are merged into the next copy. A flush or a clear is carried as
-an event, so it is never lost to merging, but a core reset drops one that
-has not started. A write of ``MAP_HI`` or ``CLASS_DATA`` sets ``busy``, and
-a further mailbox write while ``busy`` is 1 is ignored. ``OFS_NOW``,
+by the settings handshake, within 7 ``ring_clk`` cycles after the register
+is written. Writes that come faster are merged into the next copy. A flush or
+a clear is carried as an event, so it is never lost to merging, but a core
+reset drops one that has not started. A flush or clear written while
+``core_ready`` reads 0 may be carried out once the core is up or dropped, so
+software writes ``CMD`` only while ``core_ready`` reads 1. A write of
+``MAP_HI`` or ``CLASS_DATA`` sets ``busy`` at once (a read in the next ring
+cycle shows it), and a further mailbox write while ``busy`` is 1 is ignored.
+A post takes ``MAP_ADDR``, ``MAP_LO`` and ``CLASS_ADDR`` as they are at the
+write, so they may be written again while ``busy`` is 1. ``OFS_NOW``,
 ``STATUS`` and the counters are copied back from the core continuously, so a
-read sees a value at most about 4 ``ring_clk`` cycles old.
+read sees a value at most 9 ``ring_clk`` cycles old.
 
 A write of ``OFS`` during a scan reaches the stripes as described under
 Offset in the specification. Each stripe takes it at its next line start, and
@@ -156,8 +161,11 @@ these registers before a core reset, or once ``core_ready`` reads 1 again,
 when they show the core after its reset (counters and sticky flags 0,
 ``OFS_NOW`` equal to ``OFS``).
 
-``flush_done`` is set when every stripe is idle after a flush and every
-record has left the class unit for the candidate buffer.
+``flushing`` is 1 while a flush is under way, from the flush reaching the
+core until ``flush_done`` is set. ``flush_done`` is set when every stripe is
+idle after a flush and every record has left the class unit for the candidate
+buffer. A ``CMD`` write with both bits set clears the flags first, so
+``flush_done`` then reports that flush.
 
 Where requests meet
 -------------------

@@ -189,6 +189,9 @@ Stripe data flow
    older than its own row minus one at once, and waits until the row of its
    own parity is fully drained. Pixels of a finished row, or of a row older
    than ``R - 1``, are not accumulated and set the sticky ``row_skip`` flag.
+   Only pixels that would otherwise be accumulated (ID below 32,
+   ``0 <= c <= 15``, ``v >= 0``) set ``row_skip``. A line whose map line is
+   negative opens and finishes no row.
 
    Every read-modify-write reads the whole word. When the word's other entry
    belongs to a finished row, is not empty and the drain FIFO has room, that
@@ -247,7 +250,8 @@ it within that range. An update does
 ``F = F + (((m << 8) - F) >>> k)`` with ``k`` = ``drift_k`` (0 to 7), and the
 offset driven on ``ofs_`` is ``(F + 128) >>> 8`` clamped to -512 and 511. So a
 steady measurement is followed to within 1/16 pixel. With tracking off, ``F``
-follows the register ``OFS``. A write of ``OFS`` loads ``F = OFS << 8`` in
+changes only on a write of ``OFS``, so turning tracking off keeps the tracked
+offset. A write of ``OFS`` loads ``F = OFS << 8`` in
 either case. The load wins over an update in the same cycle, a fit still in
 the tracker's pipeline is dropped, and a set completed in the load cycle is
 used up without an update, so every later update starts from the written
@@ -289,8 +293,10 @@ to the candidate buffer. A mailbox write to the class SRAM waits while an
 update of the same class is in flight.
 
 **Candidate buffer.** A 512 x 64-bit FIFO on two ``fakeram_256x64``,
-interleaved by entry address bit 0, with a two-entry output register, so that
-a write and a read can both proceed every cycle. It drives ``cand_``.
+interleaved by entry address bit 0, with a two-entry output register. It
+drives ``cand_``. A read that meets a write on one SRAM waits a cycle, so
+``cand_`` gives at least three records in every four cycles while the class
+unit writes.
 
 **Backpressure** runs all the way back. A low ``cand_ready`` fills the
 candidate buffer, which stalls the class unit, fills the drain FIFOs and
@@ -360,8 +366,9 @@ the model and the bench follow.
 * Drain records of one row can come out after records of the next row of the
   same parity, because each bank has a short queue. Per entry the order is
   kept.
-* A beat transferred in the same cycle as ``cfg_flush`` belongs to the old
-  scan. ``pix_ready`` stays 0 from the next cycle until every accepted beat has
+* A beat transferred in the same cycle as ``cfg_flush`` or in the cycle after
+  belongs to the old scan, because the partition registers ``cfg_flush``.
+  ``pix_ready`` stays 0 from the cycle after that until every accepted beat has
   reached the accumulator. A first beat without ``pix_line`` after reset or a
   flush is taken as a line start (and reported as a marker error).
 * A negative map line is judged only in the first 64 lines of a scan, so the
@@ -378,16 +385,15 @@ the model and the bench follow.
 * A stripe may be enabled only between scans. Disabling one in mid-scan lets
   the others go on, but enabling it again before a flush leaves it behind
   by more than the step keeper can make up, and it is then held. A stripe
-  enabled after sitting out a scan starts from a lead of -3, so it takes
-  exactly 5 beats before it reaches the hold limit of 2 and waits.
+  enabled between scans starts level with the others.
 * A core reset keeps the words of the map and class SRAMs. Software writes
   them after power-up.
 * ``cfg_en`` is ``stripe_en`` and ``core_ready``. ``core_ready`` needs the
   settings copy and ``sts_ready`` from all four stripes.
 * A reset ends two cycles of its own clock after its pin rises, when it has
   passed the synchronizer. A ring request in those two cycles is dropped.
-* After a ring reset the reset values reach the core 4 to 6 ring cycles later,
-  and the core keeps its old settings until then. A ring reset sets ``OFS`` to
+* After a ring reset the reset values reach the core 2 to 4 ring cycles after
+  ``ring_rst_n`` rises, and the core keeps its old settings until then. A ring reset sets ``OFS`` to
   0 and reloads the filter from it, and drops a flush or clear that has not
   been copied. A mailbox write that the core has already taken still lands.
 * The first settings copy after a core reset carries no flush or clear event.

@@ -23,7 +23,7 @@
     Pixels of one beat with the same instance and contact are merged into one
     update (values added, count = number of pixels). The updates of a beat go
     to their banks in one cycle. When two or more updates of a beat need one
-@@ -194,10 +204,12 @@
+@@ -197,10 +207,12 @@
     belongs to a finished row, is not empty and the drain FIFO has room, that
     entry goes to the FIFO and is cleared in the same write. Entries that no
     pixel touches are read and cleared in bank cycles that pixels leave free.
@@ -40,7 +40,7 @@
  
  8. **Flush.** A flush finishes every open row, lets all accepted beats pass
     through, drains every entry and then reports the stripe idle. The next
-@@ -208,7 +220,8 @@
+@@ -211,7 +223,8 @@
     no old or random sum reaches a result.
  
  A stripe accepts 4 pixels per cycle on a map where no beat puts two updates
@@ -50,7 +50,7 @@
  
  Top data flow
  -------------
-@@ -426,10 +439,18 @@
+@@ -433,10 +446,18 @@
  Late changes
  ------------
  

@@ -8,9 +8,9 @@
 +                                       12 freeze_flagged
  0x002    OFS           RW    0         9:0 ofs_x, 25:16 ofs_y; a write loads the offset and the filter state
  0x003    OFS_NOW       RO    0         9:0 ofs_x, 25:16 ofs_y driven to the stripes, copied from the core
- 0x004    CMD           WO    0         0 flush: start a flush of all four stripes; 1 clear the sticky flags
+ 0x004    CMD           WO    0         0 flush: start a flush of all four stripes; 1 clear the sticky flags; reads 0
 @@ -129,6 +129,10 @@
- 0x021    CANDIDATES    RO    0         candidate records written since the core reset, wrapping
+ 0x021    CANDIDATES    RO    0         31:0 candidate records written since the core reset, wrapping
  =======  ============  ====  ========  =======================================================================
  
 +With ``freeze_flagged`` set, a contact flagged open or short does not update
@@ -18,9 +18,9 @@
 +judged against.
 +
  A write of ``CTRL``, ``OFS``, ``CMD`` or ``CLASS_OF`` is copied to the core
- by the settings handshake, within about 4 ``ring_clk`` cycles. Writes that
- come faster are merged into the next copy. A flush or a clear is carried as
-@@ -186,4 +190,6 @@
+ by the settings handshake, within 7 ``ring_clk`` cycles after the register
+ is written. Writes that come faster are merged into the next copy. A flush or
+@@ -194,4 +198,6 @@
                                                     from the written value. No fit is in flight while the streams
                                                     are held at the start of lines 1 to 63 of a tile row.
  status copy in flight when a core reset arrives    lands or is dropped, which is free (see above)
@@ -29,7 +29,7 @@
  =================================================  ===================================================================
 --- a/doc/spec.rst
 +++ b/doc/spec.rst
-@@ -301,6 +301,18 @@
+@@ -305,6 +305,18 @@
  to the candidate buffer. A mailbox write to the class SRAM waits while an
  update of the same class is in flight.
  
@@ -46,9 +46,9 @@
 +is free.
 +
  **Candidate buffer.** A 512 x 64-bit FIFO on two ``fakeram_256x64``,
- interleaved by entry address bit 0, with a two-entry output register, so that
- a write and a read can both proceed every cycle. It drives ``cand_``.
-@@ -439,21 +451,24 @@
+ interleaved by entry address bit 0, with a two-entry output register. It
+ drives ``cand_``. A read that meets a write on one SRAM waits a cycle, so
+@@ -446,21 +458,24 @@
  Late changes
  ------------
  

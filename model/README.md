@@ -79,11 +79,7 @@ is never flagged.
 
 ## Choices where the specification is silent
 
-- Lines whose map line `v` is negative take no part in the cell-row rules. Their
-  pixels are never accumulated and they do not open a row.
 - `seq` counts candidate records written since the core reset.
-- `row_skip` counts only pixels that would otherwise be accumulated (ID below
-  32, column 0 to 15, `v` at least 0).
 - The filter state is not defined outside 18 bits. The model stops with an
   error when a measurement would take it there, and no case comes near it.
 - A partial last line is not modelled.
