@@ -5,7 +5,8 @@
 # and stamps serve it unchanged. Only its synthesis, of the patched sources,
 # and its ECO stage have rules of their own.
 
-.PHONY: revision-b revision-b-top eco-count-b revision-c eco-count-c power-grid power-grid-fault
+.PHONY: revision-b revision-b-top eco-count-b revision-c eco-count-c power-grid power-grid-fault \
+  flat-timing-revision-b flat-timing-revision-c check-layout-revision-b check-layout-revision-c
 
 ifeq ($(REVISION),)
 
@@ -82,6 +83,35 @@ power-grid:
 	$(call POWER_GRID,vca_stripe,$(STRIPE)/5_3_eco.odb,$(REVISION_B)/vca_stripe/6_final.odb,$(REVISION_B)/vca_stripe/power_grid.log)
 	$(call POWER_GRID,natron_vca,$(TOP)/5_3_eco.odb,$(REVISION_B)/natron_vca/6_final.odb,$(REVISION_B)/natron_vca/power_grid.log)
 	$(call POWER_GRID,natron_vca,$(REVISION_B)/natron_vca/5_3_eco.odb,$(REVISION_C)/natron_vca/6_final.odb,$(REVISION_C)/natron_vca/power_grid.log)
+
+# Flat timing of each revision's hierarchy, as the base's (scripts/flat_timing.tcl),
+# with the top's constraints from the revision's sources and the slack of each
+# level's own sign-off run under $(BUILD)/signoff. Revision C's partition is
+# the copy of revision B's that its top was built on. Reads built files only,
+# so it runs after the revisions' sign-off runs have ended.
+FLAT_TIMING = mkdir -p $(1) && cd $(ROOT) && FLAT_OUT=$(1)/flat_timing FLAT_SDC=$(1)/src/constraints/natron_vca.sdc \
+  FLAT_VCA_STRIPE_BUILD=$(1)/vca_stripe FLAT_VCA_STRIPE_SIGNOFF=$(BUILD)/signoff/$(2) \
+  FLAT_NATRON_VCA_BUILD=$(1)/natron_vca FLAT_NATRON_VCA_SIGNOFF=$(BUILD)/signoff/$(3) \
+  sta -no_init -no_splash -exit scripts/flat_timing.tcl > $(1)/flat_timing.log 2>&1; \
+  status=$$?; cat $(1)/flat_timing.log; exit $$status
+
+flat-timing-revision-b:
+	$(call FLAT_TIMING,$(REVISION_B),vca_stripe_revision_b,natron_vca_revision_b)
+
+flat-timing-revision-c:
+	$(call FLAT_TIMING,$(REVISION_C),vca_stripe_revision_c,natron_vca_revision_c)
+
+# Layout targets of each revision's top, with the SLVT share counted on the
+# partition that it places. Reads built databases only.
+CHECK_LAYOUT = mkdir -p $(1)/natron_vca && cd $(ROOT) && LEVEL=natron_vca ROUTED_DB=$(1)/natron_vca/6_final.odb \
+  STRIPE_DB=$(1)/vca_stripe/6_final.odb openroad -no_init -exit -threads 2 scripts/check_layout.tcl \
+  > $(1)/natron_vca/check_layout.log 2>&1; status=$$?; cat $(1)/natron_vca/check_layout.log; exit $$status
+
+check-layout-revision-b:
+	$(call CHECK_LAYOUT,$(REVISION_B))
+
+check-layout-revision-c:
+	$(call CHECK_LAYOUT,$(REVISION_C))
 
 # The check seen to fail: revision C's final database with one strap taken out
 power-grid-fault:

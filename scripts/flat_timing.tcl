@@ -2,7 +2,8 @@
 # Run in sta from the project's root. Anything that can't be read fails.
 
 set platform [expr {[info exists ::env(PLATFORM_DIR)] ? $::env(PLATFORM_DIR) : "/opt/orfs/flow/platforms/asap7"}]
-set out build/flat_timing
+set out [expr {[info exists ::env(FLAT_OUT)] ? $::env(FLAT_OUT) : "build/flat_timing"}]
+set sdc [expr {[info exists ::env(FLAT_SDC)] ? $::env(FLAT_SDC) : "constraints/natron_vca.sdc"}]
 set corner_tags {SS slow FF fast}
 set modes {func shift}
 set failures {}
@@ -10,6 +11,17 @@ set failures {}
 proc fail {text} {
   lappend ::failures $text
   puts "FAIL  $text"
+}
+
+# A level's folder: FLAT_<LEVEL>_SIGNOFF for its sign-off run and
+# FLAT_<LEVEL>_BUILD for its flow build, build/signoff/<level> and
+# build/<level> when not given. The revisions are timed that way.
+proc level_folder {level kind default} {
+  set name FLAT_[string toupper $level]_$kind
+  if {[info exists ::env($name)]} {
+    return $::env($name)
+  }
+  return $default
 }
 
 # Netlist and parasitics of a level, from sign-off's run when it has one and
@@ -20,11 +32,12 @@ proc level_files {level} {
   if {[info exists ::env(FLAT_${key}_NETLIST)]} {
     return [list netlist $::env(FLAT_${key}_NETLIST) spef $::env(FLAT_${key}_SPEF) origin given]
   }
-  set signoff build/signoff/$level
+  set signoff [level_folder $level SIGNOFF build/signoff/$level]
   if {[file exists $signoff/layout/final.v]} {
     return [list netlist $signoff/layout/final.v spef $signoff/parasitics/%s.spef origin sign-off]
   }
-  return [list netlist build/$level/6_final.v spef build/$level/6_final.spef origin flow]
+  set flow [level_folder $level BUILD build/$level]
+  return [list netlist $flow/6_final.v spef $flow/6_final.spef origin flow]
 }
 
 proc spef_file {files tag} {
@@ -33,7 +46,7 @@ proc spef_file {files tag} {
 
 # A slack figure from a level's sign-off report, or "" when it has none
 proc signoff_figure {level name} {
-  set file build/signoff/$level/report.json
+  set file [level_folder $level SIGNOFF build/signoff/$level]/report.json
   if {![file exists $file]} {
     return ""
   }
@@ -163,7 +176,7 @@ proc session {tag mode} {
   puts "ANNOTATION [llength $bare] loaded nets without parasitics [lrange $bare 0 4]"
 
   set ::clock_tree_built 1
-  read_sdc constraints/natron_vca.sdc
+  read_sdc $::sdc
   # The top's constraints derate only its own SRAMs by 10%. The partition's
   # SRAMs also have a typical view alone, so they get the partition's 10% here.
   set partition_srams [get_lib_cells {*/fakeram7_256x32 */fakeregfile_128x64}]
@@ -200,6 +213,11 @@ proc run_sessions {} {
       }
     }
     puts "$level: [dict get $files netlist], [dict get $files spef] ([dict get $files origin])"
+  }
+  if {![file exists $::sdc]} {
+    fail "$::sdc does not exist"
+  } elseif {[info exists ::env(FLAT_SDC)]} {
+    puts "constraints: $::sdc"
   }
   if {[llength $::failures]} {
     return {}
@@ -291,7 +309,7 @@ foreach text $negative {
   fail $text
 }
 dict for {level names} $unread {
-  fail "$level: [llength $names] slack figures missing from build/signoff/$level/report.json ([lindex $names 0] ...)"
+  fail "$level: [llength $names] slack figures missing from [level_folder $level SIGNOFF build/signoff/$level]/report.json ([lindex $names 0] ...)"
 }
 
 puts ""

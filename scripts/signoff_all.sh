@@ -8,13 +8,15 @@
 #   2. the top's flow (6 threads) beside the partition's sign-off (4 jobs)
 #      and revision B on the routed partition (4 threads); once revision B is
 #      built, its partition's sign-off and that of the same partition against
-#      revision C's sources (2 jobs each);
+#      revision C's sources (3 jobs each);
 #   3. the top's sign-off (7 jobs) beside revision B's top (the base top on
-#      revision B's views) and revision C on it (4 threads); revision C's
-#      top's sign-off (5 jobs) once revision C is built; revision B's top's
-#      sign-off (6 jobs) once the base top's has ended;
-#   4. the own checks of the routed levels and of the revisions, beside the
-#      revisions' sign-off.
+#      revision B's views) and revision C on it (4 threads), then the
+#      revisions' own checks of their layouts; revision C's top's sign-off
+#      (7 jobs) once revision C is built; revision B's top's sign-off (7 jobs)
+#      once the base top's has ended; each revision's flat timing after its
+#      top's sign-off;
+#   4. the own checks of the routed base levels, at a lower priority than the
+#      revisions' sign-off, which ends last.
 # A top's sign-off reads, in its levels and power checks, the sign-off run of
 # the partition that it places (same GDS and RTL), under build/signoff. So a
 # top's run starts only after that partition's run has ended with SIGNOFF
@@ -91,13 +93,13 @@ if [ $stripe_ok -eq 0 ]; then
   if [ $revision_b_ok -eq 0 ]; then
     (
       run eco-count-b make -C flow eco-count-b
-      verdict vca_stripe_revision_b 2 signoff/vca_stripe_revision_b.toml
+      verdict vca_stripe_revision_b 3 signoff/vca_stripe_revision_b.toml
     ) &
     part_b_pid=$!
     pids+=($part_b_pid)
     # revision C's sources are made here, once, before any branch reads them
     if run revision-c-sources make -C flow "$PWD/build/revision_c/src/Makefile"; then
-      verdict vca_stripe_revision_c 2 signoff/vca_stripe_revision_c.toml &
+      verdict vca_stripe_revision_c 3 signoff/vca_stripe_revision_c.toml &
       part_c_pid=$!
       pids+=($part_c_pid)
     fi
@@ -152,35 +154,76 @@ if [ $top_ok -eq 0 ] && [ $revision_b_ok -eq 0 ] && run revision-b-top make -C f
     revision_c_ok=0
   fi
 fi
+
+# own checks of the revisions' layouts: every chain shifts, the layout
+# targets of each revision's top, and the supply shapes equal to their
+# start's (sign-off's [frozen] does not hold the grid). They run at a lower
+# priority than the sign-off runs.
+(
+  if [ $revision_b_ok -eq 0 ]; then
+    run scan-shift-revision-b nice -n 10 tests/scan_shift/run.sh vca_stripe build/revision_b/vca_stripe/6_final.v
+  else
+    fail scan-shift-revision-b
+  fi
+  if [ $revision_b_top_ok -eq 0 ]; then
+    run check-layout-revision-b nice -n 10 make -C flow check-layout-revision-b
+  else
+    fail check-layout-revision-b
+  fi
+  if [ $revision_c_ok -eq 0 ]; then
+    run scan-shift-revision-c nice -n 10 tests/scan_shift/run.sh natron_vca build/revision_c/natron_vca/6_final.v build/revision_b/vca_stripe/6_final.v
+    run check-layout-revision-c nice -n 10 make -C flow check-layout-revision-c
+    run power-grid nice -n 10 make -C flow power-grid
+    run power-grid-fault nice -n 10 make -C flow power-grid-fault
+  else
+    fail scan-shift-revision-c
+    fail check-layout-revision-c
+    fail power-grid
+  fi
+) &
+revision_checks_pid=$!
+
+# Flat timing of a revision's hierarchy compares with the slack of both
+# levels' sign-off runs, so it follows the top's run.
 if [ $revision_c_ok -ne 0 ]; then
   fail natron_vca_revision_c
+  fail flat-timing-revision-c
 elif partition_passed "$part_c_pid" vca_stripe_revision_c; then
-  verdict natron_vca_revision_c 5 signoff/natron_vca_revision_c.toml &
+  (
+    verdict natron_vca_revision_c 7 signoff/natron_vca_revision_c.toml
+    run flat-timing-revision-c nice -n 10 make -C flow flat-timing-revision-c
+  ) &
   pids+=($!)
 else
   not_run natron_vca_revision_c "vca_stripe_revision_c did not pass"
+  not_run flat-timing-revision-c "vca_stripe_revision_c did not pass"
 fi
 if [ -n "$top_verdict_pid" ]; then
   wait "$top_verdict_pid"
 fi
 if [ $revision_b_top_ok -ne 0 ]; then
   fail natron_vca_revision_b
+  fail flat-timing-revision-b
 elif partition_passed "$part_b_pid" vca_stripe_revision_b; then
-  verdict natron_vca_revision_b 6 signoff/natron_vca_revision_b.toml &
+  (
+    verdict natron_vca_revision_b 7 signoff/natron_vca_revision_b.toml
+    run flat-timing-revision-b nice -n 10 make -C flow flat-timing-revision-b
+  ) &
   pids+=($!)
 else
   not_run natron_vca_revision_b "vca_stripe_revision_b did not pass"
+  not_run flat-timing-revision-b "vca_stripe_revision_b did not pass"
 fi
 
 # own checks of the routed base levels, beside the revisions' sign-off
-run scan-shift make scan-shift
-run drift-loop tests/drift_loop/run.sh
-run reset-xcheck tests/xcheck/run.sh
-run check-layout make -C flow check-layout check-layout-top
-run flat-timing make -C flow flat-timing
-run ir-drop-share make -C flow ir-drop-share
-run clock-report make -C flow clock-report NUM_CORES=6
-run check-floorplan make -C flow check-floorplan check-floorplan-top
+run scan-shift nice -n 10 make scan-shift
+run drift-loop nice -n 10 tests/drift_loop/run.sh
+run reset-xcheck nice -n 10 tests/xcheck/run.sh
+run check-layout nice -n 10 make -C flow check-layout check-layout-top
+run flat-timing nice -n 10 make -C flow flat-timing
+run ir-drop-share nice -n 10 make -C flow ir-drop-share
+run clock-report nice -n 10 make -C flow clock-report NUM_CORES=6
+run check-floorplan nice -n 10 make -C flow check-floorplan check-floorplan-top
 # the base levels' power as sign-off counts it and at the specified SRAM
 # powers alone, from their sign-off runs (both have ended here)
 if [ -n "$top_verdict_pid" ]; then
@@ -188,21 +231,7 @@ if [ -n "$top_verdict_pid" ]; then
 else
   fail power-figures
 fi
-
-# own checks of the revisions: every chain of their netlists shifts
-if [ $revision_b_ok -eq 0 ]; then
-  run scan-shift-revision-b tests/scan_shift/run.sh vca_stripe build/revision_b/vca_stripe/6_final.v
-fi
-if [ -f build/revision_c/natron_vca/6_final.v ]; then
-  run scan-shift-revision-c tests/scan_shift/run.sh natron_vca build/revision_c/natron_vca/6_final.v build/revision_b/vca_stripe/6_final.v
-else
-  fail scan-shift-revision-c
-fi
-
-# the revisions' power grid equals their start's (sign-off's [frozen] does
-# not hold it), and the check fails on a grid with a strap taken out
-run power-grid make -C flow power-grid
-run power-grid-fault make -C flow power-grid-fault
+wait "$revision_checks_pid"
 
 # a branch that was waited on already is not a child any more (status 127)
 for pid in "${pids[@]}"; do

@@ -97,6 +97,39 @@ verdicts of release 1.0 are in `runs/release.rst`.
 | `vca_stripe_revision_c` | **SIGNOFF PASS**, 30 passed | 22:14 to 23:44, 2 jobs |
 | `natron_vca_revision_c` | not finished at landing: 26 passed, none failed; DRC and mutants running | from 23:44, 5 jobs |
 
+## Own checks
+
+`make signoff` runs the project's own checks on the levels that it builds
+(`scripts/signoff_all.sh`). Each one covers the configurations marked below.
+Flat timing times a top with its four partitions as one netlist, so a
+partition is covered there only under a top. Revision C's partition is
+revision B's, unchanged.
+
+| check | make target or script | base partition | base top | revision B's partition | revision B's top | revision C's top |
+|---|---|---|---|---|---|---|
+| scan shift | `make scan-shift`, `tests/scan_shift/run.sh` | yes | yes | yes | no | yes |
+| flat timing | `make -C flow flat-timing`, `flat-timing-revision-b`, `flat-timing-revision-c` | under the base top | yes | under both revisions' tops | yes | yes |
+| layout check | `make -C flow check-layout`, `check-layout-top`, `check-layout-revision-b`, `check-layout-revision-c` | yes | yes | no | yes | yes |
+| floorplan check | `make -C flow check-floorplan check-floorplan-top` | yes | yes | no | no | no |
+| clock report | `make -C flow clock-report` | yes | yes | no | no | no |
+| IR-drop share | `make -C flow ir-drop-share` | yes | yes | no | no | no |
+| power grid | `make -C flow power-grid` | no | no | yes | yes | yes |
+| power figures | `make power-figures` | yes | yes | no | no | no |
+| drift loop | `tests/drift_loop/run.sh` | yes | yes | no | no | no |
+| reset check | `tests/xcheck/run.sh` | yes | yes | no | no | no |
+| ECO cell count | `make -C flow eco-count-b`, `eco-count-c` | no | no | yes | no | yes |
+
+The drift loop and the reset check simulate the base RTL of both levels
+together, and the floorplan check reads the placed base databases, which the
+revisions keep. The power grid of each revision is compared with the database
+that it starts from, and the ECO counts with the base level. Revision B's top
+has the base top's netlist and layout, which its sign-off run holds frozen, so
+it has no count of its own. The revisions' flat timing and layout checks read
+built files only and never start a build. Their logs are in
+`build/revision_b` and `build/revision_c`, and flat timing takes each level's
+slack from that configuration's sign-off run in `build/signoff`, so it runs
+after those runs have ended.
+
 ## What is closed and what is open
 
 Closed: the specification with the review findings, the reference model and
@@ -190,6 +223,8 @@ project needs for every check it makes.
 | `make -C flow revision-b`, `make -C flow eco-count-b` | revision B on the base partition's routed database in `build/revision_b`; its cell count against the base |
 | `make -C flow revision-b-top` | revision B's top: the base top on revision B's partition, its GDS streamed again |
 | `make -C flow revision-c`, `make -C flow eco-count-c` | revision C on revision B's routed top in `build/revision_c`; its cell count against the base top |
+| `make -C flow flat-timing-revision-b`, `make -C flow flat-timing-revision-c` | flat timing of revision B's partition under revision B's top and under revision C's top, setup at SS and hold at SS and FF in both modes, with the top's constraints from the revision's sources |
+| `make -C flow check-layout-revision-b`, `make -C flow check-layout-revision-c` | layout targets (PLL keep-out, SLVT share of the whole design, pins, chains, layers) on each revision's routed top |
 | `make -C flow power-grid`, `make -C flow power-grid-fault` | every supply shape of each revision's final database against its start's; the same check on a grid with one strap taken out, which it must fail |
 | `make -C flow handoff-readback` | each hand-off folder read back in plain OpenSTA: setup at SS, hold at FF |
 | `python3 scripts/revision_designs.py` | writes the revisions' design files from the base's (`--check` in CI) |
