@@ -136,6 +136,33 @@ too. The branches for a clock pin without arrival, a clock that reaches only
 SRAMs and a top without four partition clock pins were not reached by any of
 these inputs.
 
+Revisions' flat timing and layout check
+---------------------------------------
+
+The targets ``flat-timing-revision-b``, ``flat-timing-revision-c``,
+``check-layout-revision-b`` and ``check-layout-revision-c`` were first run
+with ``BUILD=/tmp/empty_build``, a folder with no revision files in it, on
+commit ``dc41856``'s scripts. Each exited with status 2::
+
+   FAIL  vca_stripe: /tmp/empty_build/revision_b/vca_stripe/6_final.spef does not exist
+   FAIL  vca_stripe: /tmp/empty_build/revision_b/vca_stripe/6_final.v does not exist
+   FAIL  natron_vca: /tmp/empty_build/revision_b/natron_vca/6_final.spef does not exist
+   FAIL  natron_vca: /tmp/empty_build/revision_b/natron_vca/6_final.v does not exist
+   FAIL  /tmp/empty_build/revision_b/src/constraints/natron_vca.sdc does not exist
+   flat timing: 5 failures
+
+   Error: check_layout.tcl, 50 /tmp/empty_build/revision_b/natron_vca/6_final.odb does not exist
+
+Revision C's targets printed the same lines for ``revision_c``. Flat timing
+of revision B was also run on a stand-in hierarchy (four one-flop partitions
+under a one-flop top, with hand-written SPEF and sign-off reports). With two
+slack figures left out of the top's report it printed
+``FAIL  natron_vca: 2 slack figures missing from .../natron_vca_revision_b/report.json``
+and exited with status 2, and with the figures in place it passed. With no
+variables set the base run's output was byte for byte that of the script
+before the change, on empty inputs and on the stand-in files. No revision
+files of a real build existed when these were run.
+
 Not checked
 -----------
 
