@@ -8,7 +8,7 @@
 #   2. the top's flow (6 threads) beside the partition's sign-off (4 jobs)
 #      and revision B on the routed partition (4 threads); once revision B is
 #      built, its partition's sign-off and that of the same partition against
-#      revision C's sources (3 jobs each);
+#      revision C's sources (4 jobs each);
 #   3. the top's sign-off (7 jobs) beside revision B's top (the base top on
 #      revision B's views) and revision C on it (4 threads), then the
 #      revisions' own checks of their layouts; revision C's top's sign-off
@@ -93,13 +93,13 @@ if [ $stripe_ok -eq 0 ]; then
   if [ $revision_b_ok -eq 0 ]; then
     (
       run eco-count-b make -C flow eco-count-b
-      verdict vca_stripe_revision_b 3 signoff/vca_stripe_revision_b.toml
+      verdict vca_stripe_revision_b 4 signoff/vca_stripe_revision_b.toml
     ) &
     part_b_pid=$!
     pids+=($part_b_pid)
     # revision C's sources are made here, once, before any branch reads them
     if run revision-c-sources make -C flow "$PWD/build/revision_c/src/Makefile"; then
-      verdict vca_stripe_revision_c 3 signoff/vca_stripe_revision_c.toml &
+      verdict vca_stripe_revision_c 4 signoff/vca_stripe_revision_c.toml &
       part_c_pid=$!
       pids+=($part_c_pid)
     fi
