@@ -1,6 +1,8 @@
 // Unit testbench of vca_step_keeper with four stand-in stripes whose
 // pix_ready is a register that falls one cycle after cfg_hold and two cycles
-// after cfg_en, as in the partition.
+// after cfg_en, as in the partition. A restart is the flush reaching the core.
+// The stripes take beats of the old scan for two more cycles, then keep
+// pix_ready low for a flush of 30 to 40 cycles before the new scan.
 module keeper_tb;
 
   logic       clk = 1'b0;
@@ -35,38 +37,77 @@ module keeper_tb;
   longint total = 0;
 
   logic [3:0] enable_held = '0;
+  logic       flush_port = 1'b0;
+  logic       flush_input = 1'b0;
+  int         flush_left [4];
+  int         scans = 0;
+  int         late [4] = '{default: 0};
+  int         uneven = 0;
 
-  always @(posedge clk) begin
-    enable_held <= enable;
-    for (int s = 0; s < 4; s++) begin
-      ready[s] <= rst_n && enable_held[s] && !hold[s] && $urandom_range(1, 100) > stall_percent;
-      if (accept[s]) begin
-        beats[s] <= beats[s] + 1;
-      end
-    end
-    total <= total + longint'($countones(accept));
-  end
-
-  always @(negedge clk) begin
+  // beats of one scan, from each stripe's first beat of it
+  function automatic void check_level(longint count [4], string scan);
     longint low;
-    for (int s = 0; s < 4; s++) begin
-      valid[s] = !stopped[s] && $urandom_range(1, 100) <= valid_percent;
-    end
     low = -1;
     for (int s = 0; s < 4; s++) begin
-      if (enable[s] && (low < 0 || beats[s] < low)) begin
-        low = beats[s];
+      if (enable[s] && (low < 0 || count[s] < low)) begin
+        low = count[s];
       end
     end
     for (int s = 0; s < 4; s++) begin
       if (enable[s]) begin
         checks++;
-        if (beats[s] > low + 2) begin
-          $display("ERROR at %0t: stripe %0d is %0d beats ahead", $time, s, beats[s] - low);
+        if (count[s] > low + 2) begin
+          $display("ERROR at %0t: stripe %0d is %0d beats ahead in the %s scan", $time, s,
+                   count[s] - low, scan);
           errors++;
         end
       end
     end
+  endfunction
+
+  // cfg_flush register, then the partition's input register
+  always @(posedge clk) begin
+    flush_port <= rst_n && restart;
+    flush_input <= rst_n && flush_port;
+  end
+
+  always @(posedge clk) begin
+    longint ended [4];
+    enable_held <= enable;
+    for (int s = 0; s < 4; s++) begin
+      ended[s] = beats[s] + longint'(accept[s]);
+      if (flush_port || flush_input) begin
+        late[s] = late[s] + int'(accept[s]);
+      end
+      if (!rst_n) begin
+        flush_left[s] <= 0;
+      end else if (flush_input) begin
+        flush_left[s] <= $urandom_range(30, 40);
+      end else if (flush_left[s] > 0) begin
+        flush_left[s] <= flush_left[s] - 1;
+      end
+      ready[s] <= rst_n && enable_held[s] && !hold[s] && !flush_input && flush_left[s] == 0
+                  && $urandom_range(1, 100) > stall_percent;
+      beats[s] <= flush_input ? 0 : ended[s];
+    end
+    total <= total + longint'($countones(accept));
+
+    // the last beats of the old scan are accepted in this cycle
+    if (flush_input) begin
+      check_level(ended, "old");
+      scans++;
+      if (late[0] != late[1] || late[0] != late[2] || late[0] != late[3]) begin
+        uneven++;
+      end
+      late = '{default: 0};
+    end
+  end
+
+  always @(negedge clk) begin
+    for (int s = 0; s < 4; s++) begin
+      valid[s] = !stopped[s] && $urandom_range(1, 100) <= valid_percent;
+    end
+    check_level(beats, "current");
   end
 
   // a new scan starts after a flush, while no pixels flow
@@ -76,12 +117,17 @@ module keeper_tb;
     stopped = 4'hF;
     repeat (4) @(negedge clk);
     restart = 1'b1;
-    for (int s = 0; s < 4; s++) begin
-      beats[s] = 0;
-    end
     @(negedge clk);
     restart = 1'b0;
+    repeat (2) @(negedge clk);
     stopped = kept;
+  endtask
+
+  // a flush while the streams go on into the next scan
+  task automatic flush_streaming();
+    restart = 1'b1;
+    @(negedge clk);
+    restart = 1'b0;
   endtask
 
   initial begin
@@ -153,6 +199,31 @@ module keeper_tb;
     valid_percent = 60;
     stall_percent = 20;
     repeat (3000) @(negedge clk);
+
+    // flushes while all four stream with gaps and stalls
+    new_scan();
+    enable = 4'hF;
+    valid_percent = 70;
+    stall_percent = 10;
+    repeat (100) @(negedge clk);
+    for (int n = 0; n < 40; n++) begin
+      flush_streaming();
+      repeat ($urandom_range(50, 200)) @(negedge clk);
+    end
+    checks++;
+    if (scans != 44) begin
+      $display("ERROR: %0d scans ended, 44 expected", scans);
+      errors++;
+    end
+
+    // the case is only worth something if the stripes took unequal numbers of
+    // old-scan beats after some of the flushes
+    checks++;
+    if (uneven < 10) begin
+      $display("ERROR: only %0d flushes with unequal late beats", uneven);
+      errors++;
+    end
+    $display("flushes while streaming: %0d of 40 with unequal late beats", uneven);
 
     $display("step keeper: %0d checks, %0d errors", checks, errors);
     if (errors == 0) begin
