@@ -8,6 +8,11 @@ module natron_vca_tb;
   localparam real RING_PERIOD_NS = 8.0;
   localparam int LATE_STRIPE_BEATS = 5;
   localparam int MAX_SCAN_WRITES = 16;
+  localparam int SCAN_START_LOW = 24;
+  localparam int SCAN_START_LOW_MAX = 40;
+  localparam int FLUSH_LOW_MIN = 6;
+  localparam int SPLIT_LIMIT_CYCLES = 300;
+  localparam int STEP_DELAY = SCAN_START_LOW + 8;
 
   // clocks
   real clk_period_ns = 0.943;
@@ -187,6 +192,15 @@ module natron_vca_tb;
     endcase
   endfunction
 
+  function automatic void pixel_gap_limit(int s, int limit);
+    case (s)
+      0: u_pixel0.gap_limit = limit;
+      1: u_pixel1.gap_limit = limit;
+      2: u_pixel2.gap_limit = limit;
+      default: u_pixel3.gap_limit = limit;
+    endcase
+  endfunction
+
   function automatic void pixel_stop(int s, int index, bit active);
     case (s)
       0: begin u_pixel0.stop_index = index; u_pixel0.stop_active = active; end
@@ -244,8 +258,37 @@ module natron_vca_tb;
   logic [3:0] expected_marker_err = '0;
   logic [3:0] expected_row_skip = '0;
   bit         check_offsets_midway = 1;
-  bit         step_failed = 0;
   int         settings_generation = 0;
+
+  // step keeping, judged STEP_DELAY cycles late
+  typedef struct packed {
+    logic       restart;
+    logic       active;
+    logic [3:0] mask;
+    logic [3:0] took;
+  } step_entry_t;
+  step_entry_t step_history [0:STEP_DELAY-1];
+  bit          step_restart = 0;
+  bit          step_failed = 0;
+  int          step_count [0:3];
+  int          step_index [0:3];
+
+  // scans split by a flush during streaming
+  bit         split_watch = 0;
+  longint     split_write_cycle = 0;
+  logic [3:0] split_pending = '0;
+  longint     split_beat_cycle [0:3];
+  longint     last_beat_cycle [0:3];
+  int         low_run [0:3];
+  int         last_low_run [0:3];
+  logic [3:0] in_scan_start = '0;
+  int         longest_hold = 0;
+  int         shortest_start_low = 1 << 30;
+  int         longest_start_low = 0;
+  int         shortest_flush_low = 1 << 30;
+  int         longest_flush_low = 0;
+  longint     earliest_split = NEVER;
+  longint     latest_split = 0;
 
   // core reset windows, in clk cycles
   longint reset_fall_cycle = -1;
@@ -258,6 +301,15 @@ module natron_vca_tb;
   initial begin
     for (int s = 0; s < 4; s++) begin
       scan_count[s] = 0;
+      step_count[s] = 0;
+      step_index[s] = 0;
+      split_beat_cycle[s] = -1;
+      last_beat_cycle[s] = -1;
+      low_run[s] = 0;
+      last_low_run[s] = 0;
+    end
+    for (int i = 0; i < STEP_DELAY; i++) begin
+      step_history[i] = '0;
     end
     for (int c = 0; c < 64; c++) begin
       class_words[c] = '0;
@@ -268,7 +320,9 @@ module natron_vca_tb;
   // checks on every clk edge
   always @(posedge clk) begin
     int lowest;
+    int slot;
     logic [3:0] took;
+    step_entry_t past;
     cycle++;
 
     took = '0;
@@ -277,26 +331,100 @@ module natron_vca_tb;
         took[s] = 1;
         scan_count[s]++;
         last_accept_cycle = cycle;
+        last_beat_cycle[s] = cycle;
         if (cycle > reset_rise_cycle) begin
           accepted_after_reset = 1;
         end
       end
     end
 
-    // step keeping: no enabled stripe takes a beat that puts it more than two ahead of the
-    // slowest, which also covers a stripe enabled again far behind the others
-    if (scan_active && step_mask != 0) begin
-      lowest = MAX_BEATS;
-      for (int s = 0; s < 4; s++) begin
-        if (step_mask[s]) begin
-          lowest = scan_count[s] < lowest ? scan_count[s] : lowest;
+    // After a flush sent during streaming, beat 0 of a stripe's new scan is the beat before
+    // its first run of SCAN_START_LOW cycles with pix_ready low that begins after the third
+    // cycle from the CMD write, because pix_ready falls for the mask rows after the first beat
+    // of a scan. The flush cannot reach the core before the write, and the old scan's beats
+    // end two cycles after it does, so an earlier run is a hold.
+    for (int s = 0; s < 4; s++) begin
+      if (pix_ready[s]) begin
+        if (in_scan_start[s]) begin
+          shortest_start_low = low_run[s] < shortest_start_low ? low_run[s] : shortest_start_low;
+          longest_start_low = low_run[s] > longest_start_low ? low_run[s] : longest_start_low;
+        end else if (split_watch && scan_active && step_mask[s] && low_run[s] > longest_hold) begin
+          longest_hold = low_run[s];
         end
+        if (low_run[s] > 0) begin
+          last_low_run[s] = low_run[s];
+        end
+        low_run[s] = 0;
+        in_scan_start[s] = 0;
+      end else begin
+        low_run[s]++;
       end
+      if (split_pending[s] && low_run[s] == SCAN_START_LOW
+          && cycle - SCAN_START_LOW + 1 > split_write_cycle + 3) begin
+        split_pending[s] = 0;
+        in_scan_start[s] = 1;
+        if (last_beat_cycle[s] <= split_write_cycle + 3) begin
+          fail($sformatf("streaming flushes: stripe %0d took no beat between the CMD write and its run of %0d cycles with pix_ready low",
+                         s, SCAN_START_LOW));
+        end
+        if (cycle - last_beat_cycle[s] >= STEP_DELAY) begin
+          fail($sformatf("streaming flushes: stripe %0d took beat 0 of its new scan %0d cycles before the split was found, too early for the step check",
+                         s, cycle - last_beat_cycle[s]));
+        end
+        split_beat_cycle[s] = last_beat_cycle[s];
+        if (last_beat_cycle[s] - split_write_cycle < earliest_split) begin
+          earliest_split = last_beat_cycle[s] - split_write_cycle;
+        end
+        if (last_beat_cycle[s] - split_write_cycle > latest_split) begin
+          latest_split = last_beat_cycle[s] - split_write_cycle;
+        end
+        shortest_flush_low = last_low_run[s] < shortest_flush_low ? last_low_run[s] : shortest_flush_low;
+        longest_flush_low = last_low_run[s] > longest_flush_low ? last_low_run[s] : longest_flush_low;
+      end
+    end
+
+    // Step keeping: no enabled stripe takes a beat that puts it more than two ahead of the
+    // slowest of its scan, which also covers a stripe enabled again far behind the others.
+    // A stripe that has not reached that scan yet counts as at beat 0 of it. The beats are
+    // judged late, once a flush's split is known.
+    slot = int'(cycle % longint'(STEP_DELAY));
+    past = step_history[slot];
+    step_history[slot] = '{restart: step_restart, active: scan_active, mask: step_mask, took: took};
+    step_restart = 0;
+    if (past.restart) begin
+      step_failed = 0;
       for (int s = 0; s < 4; s++) begin
-        if (step_mask[s] && took[s] && scan_count[s] - lowest > 2 && !step_failed) begin
+        step_count[s] = 0;
+        step_index[s] = 0;
+      end
+    end
+    for (int s = 0; s < 4; s++) begin
+      if (past.took[s]) begin
+        if (cycle - STEP_DELAY == split_beat_cycle[s]) begin
+          step_index[s]++;
+          step_count[s] = 0;
+        end
+        step_count[s]++;
+      end
+    end
+    if (past.active && past.mask != 0) begin
+      for (int s = 0; s < 4; s++) begin
+        if (!past.mask[s] || !past.took[s] || step_failed) begin
+          continue;
+        end
+        lowest = MAX_BEATS;
+        for (int t = 0; t < 4; t++) begin
+          if (past.mask[t] && step_index[t] == step_index[s]) begin
+            lowest = step_count[t] < lowest ? step_count[t] : lowest;
+          end else if (past.mask[t] && step_index[t] < step_index[s]) begin
+            lowest = 0;
+          end
+        end
+        if (step_count[s] - lowest > 2) begin
           step_failed = 1;
-          fail($sformatf("step keeping: stripe %0d took a beat with accepted beats %0d %0d %0d %0d, enabled mask %b",
-                         s, scan_count[0], scan_count[1], scan_count[2], scan_count[3], step_mask));
+          fail($sformatf("step keeping: stripe %0d took a beat with accepted beats %0d %0d %0d %0d in scans %0d %0d %0d %0d, enabled mask %b",
+                         s, step_count[0], step_count[1], step_count[2], step_count[3],
+                         step_index[0], step_index[1], step_index[2], step_index[3], past.mask));
         end
       end
     end
@@ -782,9 +910,11 @@ module natron_vca_tb;
     contacts_expected += case_records;
     for (int s = 0; s < 4; s++) begin
       scan_count[s] = 0;
+      split_beat_cycle[s] = -1;
     end
+    split_pending = '0;
     last_accept_cycle = cycle;
-    step_failed = 0;
+    step_restart = 1;
     scan_active = 1;
     for (int s = 0; s < 4; s++) begin
       if (step_mask[s]) begin
@@ -973,7 +1103,8 @@ module natron_vca_tb;
     run_scan(test_name, test_name == "workload", "pixels_per_cycle");
   endtask
 
-  // a scan that ends in a flush, then a fresh scan of another case without a reset
+  // a scan that ends in a flush, a fresh scan of another case without a reset, then
+  // flushes while the streams go on
   task automatic test_flush();
     test_plain(5, 0, 90);
     load_case("workload");
@@ -989,6 +1120,94 @@ module natron_vca_tb;
     load_case("faint");
     apply_registers(1, 1, '0, '0);
     run_scan("faint contacts", 0, "");
+
+    flush_while_streaming();
+  endtask
+
+  // Flushes sent while all four streams go on with gaps of 0 to 3 cycles, so that each
+  // flush splits the streams into two scans. The streams run into the next scan mid-line,
+  // so its marker errors and records are not judged, only step keeping and the final state.
+  task automatic flush_while_streaming();
+    logic [31:0] value;
+    int flushes;
+    int scan_first [0:3];
+    core_reset(40, 1);
+    wait_core_ready("before the streaming flushes");
+    load_case("workload");
+    apply_registers(1, 1, 32'hF, '0);
+    u_candidate.enabled = 0;
+    u_candidate.ready_percent = 100;
+    for (int s = 0; s < 4; s++) begin
+      pixel_gaps(s, 0, 0);
+      pixel_gap_limit(s, 3);
+    end
+    start_scan();
+    for (int s = 0; s < 4; s++) begin
+      scan_first[s] = 0;
+    end
+
+    flushes = $urandom_range(8, 4);
+    for (int f = 0; f < flushes; f++) begin
+      // The first row of a scan after a flush waits until the old rows are drained, which
+      // can hold the streams for hundreds of cycles a few beats into the scan. The next
+      // flush is sent only after every stream is a line into its scan, so that it meets
+      // flowing streams and no such hold falls between its write and its split.
+      for (int s = 0; s < 4; s++) begin
+        while (scan_active && scan_count[s] < scan_first[s] + BEATS_PER_LINE) begin
+          @(posedge clk);
+        end
+      end
+      split_watch = 1;
+      wait_cycles($urandom_range(2500, 200));
+      if (!scan_active || streams_finished(step_mask)) begin
+        fail($sformatf("streaming flushes: streams ended before flush %0d", f + 1));
+        break;
+      end
+      split_write_cycle = cycle;
+      split_pending = step_mask;
+      write_setting(REG_CMD, 32'h1);
+      while (split_pending != 0 && cycle - split_write_cycle < SPLIT_LIMIT_CYCLES) begin
+        @(posedge clk);
+      end
+      split_watch = 0;
+      if (split_pending != 0) begin
+        fail($sformatf("streaming flushes: pix_ready of stripes %b was not low for %0d cycles within %0d cycles of CMD write %0d",
+                       split_pending, SCAN_START_LOW, SPLIT_LIMIT_CYCLES, f + 1));
+        break;
+      end
+      for (int s = 0; s < 4; s++) begin
+        scan_first[s] = scan_count[s] - 1;
+      end
+      note($sformatf("flush %0d of %0d: the new scan starts at stream beats %0d %0d %0d %0d",
+                     f + 1, flushes, scan_first[0], scan_first[1], scan_first[2], scan_first[3]));
+    end
+    wait_cycles($urandom_range(2500, 500));
+    scan_active = 0;
+    for (int s = 0; s < 4; s++) begin
+      pixel_abort(s);
+      pixel_gap_limit(s, 0);
+    end
+
+    // the low runs that place the splits
+    note($sformatf("pix_ready low for up to %0d cycles before a split, %0d to %0d before beat 0 and %0d to %0d after it, beat 0 %0d to %0d cycles after the write",
+                   longest_hold, shortest_flush_low, longest_flush_low, shortest_start_low, longest_start_low,
+                   earliest_split, latest_split));
+    if (longest_hold >= SCAN_START_LOW || shortest_flush_low < FLUSH_LOW_MIN
+        || shortest_start_low <= SCAN_START_LOW || longest_start_low > SCAN_START_LOW_MAX) begin
+      fail($sformatf("streaming flushes: pix_ready low for up to %0d cycles before a split, %0d to %0d before beat 0 and %0d to %0d after it, so the scans are not told apart",
+                     longest_hold, shortest_flush_low, longest_flush_low, shortest_start_low, longest_start_low));
+    end
+
+    // quiet flush after the streams end
+    wait_cycles(50);
+    write_setting(REG_CMD, 32'h2);
+    wait_register(REG_STATUS, 32'hFF8, 32'h0, 200, "sticky flags cleared", value);
+    write_setting(REG_CMD, 32'h1);
+    wait_register(REG_STATUS, 32'h8, 32'h8, 4000, "flush_done", value);
+    flushed = 1;
+    expected_marker_err = '0;
+    expected_row_skip = '0;
+    check_status("after the streaming flushes");
   endtask
 
   // A further case after a core reset, which clears the rows that the last scan left open.

@@ -33,6 +33,10 @@ module vca_tb_pixel
   int burst_permille = 0;
   int burst_left = 0;
 
+  // with gap_limit set, 0 to gap_limit idle cycles before every beat
+  int gap_limit = 0;
+  int gap_left = 0;
+
   // hold before this beat while stop_active is set
   int stop_index = -1;
   bit stop_active = 0;
@@ -73,6 +77,7 @@ module vca_tb_pixel
     if (valid && ready) begin
       accepted++;
       next_index++;
+      gap_left = gap_limit > 0 ? $urandom_range(gap_limit) : 0;
       last_accept_cycle = cycle;
       if (first_accept_cycle < 0) begin
         first_accept_cycle = cycle;
@@ -83,6 +88,10 @@ module vca_tb_pixel
   end
 
   function automatic bit take_gap();
+    if (gap_left > 0) begin
+      gap_left--;
+      return 1;
+    end
     if (burst_left > 0) begin
       burst_left--;
       return 1;
