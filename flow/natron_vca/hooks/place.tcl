@@ -137,3 +137,35 @@ global_connect
 foreach name $channel_chain_cells {
   [$block findInst $name] setDoNotTouch 1
 }
+
+# Chain ends. The last flop of a chain also drives logic, and repair buffers
+# that net as one tree, so a buffer between the flop and scan_out can also
+# feed the logic. The clock tree stage then finds no plain path from the chain
+# to its port (cts.tcl: chain 19 in one build). Each scan_out gets a buffer of
+# its own at the last flop, ahead of repair.
+set scan_out_buffer [$db findMaster BUFx2_ASAP7_75t_L]
+set scan_out_buffers {}
+dict for {index domain} $chain_domains($level) {
+  set port [$block findBTerm scan_out\[$index\]]
+  set net [$port getNet]
+  lassign [driver_of $net] kind driver
+  if {$kind ne "pin"} {
+    error "Chain ends: scan_out\[$index\] is not driven by a flop"
+  }
+  if {[llength [$net getITerms]] < 2} {
+    continue
+  }
+  set name scan_out${index}_buffer
+  set buffer [odb::dbInst_create $block $scan_out_buffer $name]
+  set location [[$driver getInst] getLocation]
+  $buffer setLocation [lindex $location 0] [lindex $location 1]
+  $buffer setPlacementStatus PLACED
+  set end_net [odb::dbNet_create $block ${name}_net]
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $end_net
+  $port disconnect
+  $port connect $end_net
+  lappend scan_out_buffers $name
+  puts "Chain ends: scan_out\[$index\] buffered at [[$driver getInst] getName], [expr {[llength [$net getITerms]] - 2}] other loads"
+}
+global_connect
