@@ -67,10 +67,11 @@ if {$level eq "natron_vca"} {
         # insert_buffer may add a number to the name: take the pin's driver
         set net [[$partition findITerm clk] getNet]
         set buffer [[lindex [driver_of $net] 1] getInst]
+        # Removed through the resizer: taken out in odb, the buffer and its
+        # net left the estimator's state inconsistent, and repair_design
+        # stopped (EST-0104)
         global_route -start_incremental
-        [$partition findITerm clk] connect [[$buffer findITerm A] getNet]
-        odb::dbInst_destroy $buffer
-        odb::dbNet_destroy $net
+        remove_buffers [$buffer getName]
         global_route -end_incremental
         estimate_parasitics -global_routing
         set gap $before
