@@ -138,6 +138,51 @@ foreach name $channel_chain_cells {
   [$block findInst $name] setDoNotTouch 1
 }
 
+# Chains end on ungated flops. scan_out is a port, so the last flop of each
+# chain must be clocked near the mean arrival, and a flop behind a clock gate
+# is clocked later (58 ps over the mean, against 47 allowed, at the end of
+# chain 17 in one build). The clock-tree stage orders each chain's leaves by
+# their flops' mean place along the chain, so the gated flops go first here,
+# each group in its stitched order, and the last leaf is an ungated one.
+dict for {index domain} $chain_domains($level) {
+  set root [[$block findBTerm $domain] getNet]
+  set net [[$block findBTerm scan_in\[$index\]] getNet]
+  set gated {}
+  set ungated {}
+  while 1 {
+    set next ""
+    foreach iterm [$net getITerms] {
+      if {[[$iterm getMTerm] getName] eq "SI"} {
+        set next [$iterm getInst]
+      }
+    }
+    if {$next eq ""} {
+      break
+    }
+    if {[[$next findITerm CLK] getNet] eq $root} {
+      lappend ungated $next
+    } else {
+      lappend gated $next
+    }
+    set net [[$next findITerm QN] getNet]
+  }
+  set port [$block findBTerm scan_out\[$index\]]
+  if {[$port getNet] ne $net || ![llength $ungated]} {
+    error "Chain order: chain $index does not end at scan_out or has no ungated flop"
+  }
+  set previous [[$block findBTerm scan_in\[$index\]] getNet]
+  foreach inst [concat $gated $ungated] {
+    [$inst findITerm SI] disconnect
+  }
+  foreach inst [concat $gated $ungated] {
+    [$inst findITerm SI] connect $previous
+    set previous [[$inst findITerm QN] getNet]
+  }
+  $port disconnect
+  $port connect $previous
+  puts "Chain order: chain $index, [llength $gated] gated flops, then [llength $ungated] ungated"
+}
+
 # Chain ends. The last flop of a chain also drives logic, and repair buffers
 # that net as one tree, so a buffer between the flop and scan_out can also
 # feed the logic. The clock tree stage then finds no plain path from the chain
