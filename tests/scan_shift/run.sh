@@ -28,7 +28,12 @@ esac
 netlist=${2:-build/$level/6_final.v}
 partition=${3:-build/vca_stripe/6_final.v}
 
+# a folder of its own for each netlist, since make signoff runs the
+# revisions' shifts beside the base's
 work=build/scan_shift/$level
+if [ "$netlist" != "build/$level/6_final.v" ]; then
+  work=$work-$(dirname "$netlist" | tr -c 'A-Za-z0-9\n' '_')
+fi
 if [ -n "$bad" ]; then
   work=build/scan_shift/$level-bad-$bad
 fi

@@ -142,8 +142,16 @@ foreach name $channel_chain_cells {
 # chain must be clocked near the mean arrival, and a flop behind a clock gate
 # is clocked later (58 ps over the mean, against 47 allowed, at the end of
 # chain 17 in one build). The clock-tree stage orders each chain's leaves by
-# their flops' mean place along the chain, so the gated flops go first here,
-# each group in its stitched order, and the last leaf is an ungated one.
+# their flops' mean place along the chain, so each chain takes its gated
+# flops first and its ungated ones last, each group in its stitched order.
+# Either group may run backward, whichever puts the two flops where the
+# groups meet nearest each other. A hop that repair buffers together with the
+# flop's logic breaks the chain for the clock-tree stage, so hops stay short.
+proc flop_distance {first second} {
+  set a [$first getBBox]
+  set b [$second getBBox]
+  return [expr {abs([$a xMin] - [$b xMin]) + abs([$a yMin] - [$b yMin])}]
+}
 dict for {index domain} $chain_domains($level) {
   set root [[$block findBTerm $domain] getNet]
   set net [[$block findBTerm scan_in\[$index\]] getNet]
@@ -170,17 +178,33 @@ dict for {index domain} $chain_domains($level) {
   if {[$port getNet] ne $net || ![llength $ungated]} {
     error "Chain order: chain $index does not end at scan_out or has no ungated flop"
   }
-  set previous [[$block findBTerm scan_in\[$index\]] getNet]
-  foreach inst [concat $gated $ungated] {
+  if {![llength $gated]} {
+    puts "Chain order: chain $index has no gated flop"
+    continue
+  }
+  set best {}
+  foreach first [list $gated [lreverse $gated]] {
+    foreach second [list $ungated [lreverse $ungated]] {
+      set gap [flop_distance [lindex $first end] [lindex $second 0]]
+      if {![llength $best] || $gap < [lindex $best 0]} {
+        set best [list $gap $first $second]
+      }
+    }
+  }
+  lassign $best gap first second
+  set order [concat $first $second]
+  foreach inst $order {
     [$inst findITerm SI] disconnect
   }
-  foreach inst [concat $gated $ungated] {
+  set previous [[$block findBTerm scan_in\[$index\]] getNet]
+  foreach inst $order {
     [$inst findITerm SI] connect $previous
     set previous [[$inst findITerm QN] getNet]
   }
   $port disconnect
   $port connect $previous
-  puts "Chain order: chain $index, [llength $gated] gated flops, then [llength $ungated] ungated"
+  puts [format "Chain order: chain %d, %d gated flops, then %d ungated, %.1f um where they meet" \
+          $index [llength $gated] [llength $ungated] [expr {$gap / $dbu}]]
 }
 
 # Chain ends. The last flop of a chain also drives logic, and repair buffers
