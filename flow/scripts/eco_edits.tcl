@@ -52,11 +52,12 @@ proc cell_sizes {name} {
 }
 
 # Combinational standard cells only. Delay cells would get slower, and a
-# clock net's cells change only for slew or capacitance.
+# clock net's cells change only for slew or capacitance. A dont_touch cell,
+# such as the top's channel chains, keeps its master.
 proc resizable {inst {clock_allowed 0}} {
   set db_inst [sta::sta_to_db_inst $inst]
   set master [$db_inst getMaster]
-  if {[$master isBlock] || [$master getType] ne "CORE" || [$master isSequential]
+  if {[$db_inst isDoNotTouch] || [$master isBlock] || [$master getType] ne "CORE" || [$master isSequential]
       || [string match HB* [$master getName]]} {
     return 0
   }
