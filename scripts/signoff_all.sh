@@ -13,7 +13,7 @@
 #      revision B's views) and revision C on it (4 threads), then the
 #      revisions' own checks of their layouts; revision C's top's sign-off
 #      (7 jobs) once revision C is built; revision B's top's sign-off (7 jobs)
-#      once the base top's has ended; each revision's flat timing after its
+#      once the base top's is past its memory peak; each revision's flat timing after its
 #      top's sign-off;
 #   4. the own checks of the routed base levels, at a lower priority than the
 #      revisions' sign-off, which ends last.
@@ -142,6 +142,7 @@ elif [ $top_ok -ne 0 ]; then
 elif partition_passed "$stripe_verdict_pid" vca_stripe; then
   verdict natron_vca 7 signoff/natron_vca.toml &
   top_verdict_pid=$!
+  top_verdict_start=$SECONDS
   pids+=($top_verdict_pid)
 else
   not_run natron_vca "vca_stripe did not pass"
@@ -198,8 +199,12 @@ else
   not_run natron_vca_revision_c "vca_stripe_revision_c did not pass"
   not_run flat-timing-revision-c "vca_stripe_revision_c did not pass"
 fi
+# Revision B's top waits until the base top's run is past its first 40
+# minutes, where its memory peaks, or has ended
 if [ -n "$top_verdict_pid" ]; then
-  wait "$top_verdict_pid"
+  while kill -0 "$top_verdict_pid" 2>/dev/null && [ $((SECONDS - top_verdict_start)) -lt "${TOP_PEAK_SECONDS:-2400}" ]; do
+    sleep 20
+  done
 fi
 if [ $revision_b_top_ok -ne 0 ]; then
   fail natron_vca_revision_b
@@ -215,7 +220,11 @@ else
   not_run flat-timing-revision-b "vca_stripe_revision_b did not pass"
 fi
 
-# own checks of the routed base levels, beside the revisions' sign-off
+# own checks of the routed base levels, beside the revisions' sign-off,
+# once the base top's run has ended
+if [ -n "$top_verdict_pid" ]; then
+  wait "$top_verdict_pid"
+fi
 run scan-shift nice -n 10 make scan-shift
 run drift-loop nice -n 10 tests/drift_loop/run.sh
 run reset-xcheck nice -n 10 tests/xcheck/run.sh
