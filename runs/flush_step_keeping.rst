@@ -1,0 +1,203 @@
+Step keeping after a flush during streaming
+===========================================
+
+The step keeper counted the beats that the stripes take after a flush has
+reached the core as beats of the new scan. The flush reaches the core in
+cycle T (``flush`` in ``natron_vca``), ``cfg_flush`` is at the partitions'
+ports in T+1, and each partition registers it before its ``pix_ready``
+register falls, so a stripe still takes beats of the old scan in T+1 and T+2.
+The keeper cleared its leads and holds at the end of T. A stripe that took
+two beats in those cycles while another took none was then counted two
+beats ahead, although both started the new scan level, so the other could
+run 3 or 4 beats ahead in the new scan before it was held. The clear also
+dropped the holds while the old scan could still take two beats.
+
+The keeper now delays ``restart`` by two registers and clears its leads and
+holds at the end of T+2, after the last beat of the old scan
+(``rtl/top/vca_step_keeper.sv``). It is the only unit of the top that the
+flush clears: ``vca_core_status`` uses it only to start ``flushing`` and
+its settle count, and inside the partition the flush reaches only
+``vca_ingress``, whose ``flush_go`` restarts the stripe's units once every
+accepted beat has drained. The specification now says which beats belong to
+the old scan at the partition's ports (the cycle of ``cfg_flush`` and the one
+after), and when a flush clears the leads.
+
+Tests
+-----
+
+The top bench's ``flush`` run goes on after its earlier checks with 4 to 8
+flushes while all four stripes stream the workload case with 0 to 3 idle
+cycles before each beat. The sign-off tool allows twelve bench runs and no
+reference inside the design, so this is a second part of the ``flush`` run
+and it splits the scans at the ports: after a flush, each stripe's beat 0 of
+the new scan is the beat before its 29-cycle ``pix_ready`` drop for the mask
+rows. Measured over 100 seeds with the core's flush pulse as reference (in a
+scratch copy only), this placed all 2,468 splits right. The step check
+counts each stripe's beats per scan.
+
+==========================================  ===================  ====================
+run                                         keeper of 979411a    mended keeper
+==========================================  ===================  ====================
+bench ``flush``, seed 11                    fails                passes
+bench ``flush``, seeds 1 to 100             100 fail             100 pass
+unit bench ``keeper`` (new streaming case)  fails (689 to 1,144  passes (seeds 1 to
+                                            errors, seeds 1-20)  20)
+==========================================  ===================  ====================
+
+The first failure with the old keeper read ``step keeping: stripe 2 took a
+beat with accepted beats 32 33 35 33 in scans 1 1 1 1, enabled mask 1111``.
+The unit bench's stand-in stripes now take beats for two cycles after the
+restart and then stop for a 30 to 40 cycle flush, as the partition does, and
+a new case restarts 40 times while all four stream with gaps and stalls. The
+whole bench ran in 15.4 s, and the revisions' copies pass the ``flush`` run.
+The sign-off function groups of the top (CI's ``top-function``, on
+``b675e27``) gave 100% lines and branches and mutants 26 of 30 and 17 of 20.
+
+Weaknesses of these tests:
+
+* The split rule rests on the 29-cycle mask-row drop; if that changes, the
+  bench's band checks fail rather than pass.
+* Each flush waits until every stream is a line into its scan, so no flush
+  lands in the long stall of a new scan's first row; that case is not run.
+* The step check judges each cycle 32 cycles late, so a beat in a run's last
+  32 cycles is not judged (every test waits at least 300 cycles at its end).
+* The unit bench's flush timing comes from the specification, not from the
+  partition's RTL, and it has no restart during a flush or with an enable
+  change or reset. Clearing in both T+1 and T+2 is not told apart from
+  clearing in T+2 at the ports.
+
+Layout
+------
+
+The change needs the top laid out again, and with it both revisions' tops.
+The partition's sources and stages did not change. Two stages of the top
+stopped on the new layout, and each was mended before the run below:
+
+* The clock-tree stage reads each scan chain from ``scan_in`` to
+  ``scan_out`` through plain buffers. In chain 19 (``ring_clk``, 847 flops)
+  the last flop also drives logic, and placement's repair had buffered that
+  net as one tree, so a buffer fed both the logic and the port, and the
+  stage stopped (``Scan: chain 19 does not run from scan_in to scan_out``).
+  The top's placement step (``flow/natron_vca/hooks/place.tcl``) now gives
+  each ``scan_out`` a buffer of its own at the chain's last flop before
+  repair (four buffers).
+* Global route buffers each partition's clock pin toward a target and takes
+  out a buffer that overshoots. Taken out in odb, it left the estimator's
+  state inconsistent, and ``repair_design`` stopped (``EST-0104``) on
+  ``u_stripe3``. It is now taken out with ``remove_buffers``
+  (``flow/scripts/grt.tcl``). This was reproduced on the top's
+  ``4_cts.odb`` and passed there before the run. The partition's stages
+  were run again for the changed script and gave the same database, byte
+  for byte (SHA-256 ``8386d87a...``, as in releases 1.0 and 1.0.1).
+
+No script or patch of an earlier ECO became unneeded: the base ECO stage
+chooses its edits on each layout, and revision C's edits name registers of
+the RTL, which the new synthesis keeps.
+
+Runs of ``make signoff``
+------------------------
+
+Each run below is ``make signoff`` in one clean checkout, beside the locked
+limits, on 15 cores and 48 GB, with its build folder under
+``/var/cache``. The machine was new this session, so the first run's build
+folder was empty; the partition's stages were built first in that folder
+from ``99bba34`` (07:06 to 07:42 UTC, 10 threads) while the tests were
+written, and later runs took every stage whose inputs had not changed. A
+run that stopped on the top was stopped by hand and run again after the
+mend, so no run gave all six verdicts.
+
+===  =========  ========  ==========================================================
+run  commit     start     outcome
+===  =========  ========  ==========================================================
+1    b675e27    08:21:56  top flow stopped in the clock-tree stage: ``Scan: chain 19
+                          does not run from scan_in to scan_out (847 flops)``
+2    f660839    08:33:01  top flow stopped in global route: ``EST-0104
+                          inconsistent parasitics state`` after ``u_stripe3``'s
+                          clock buffer was taken out
+3    8d236ee    08:48:45  ``vca_stripe`` **SIGNOFF PASS**, 29 passed (09:11 to
+                          09:37). Top routed at +14.0 / +0.1 ps in the flow's
+                          extraction, nothing for the ECO. Its sign-off run passed
+                          lock, size, structure, design, equiv, electrical,
+                          parasitics, placement, slack, coverage, corners,
+                          crossings, grid, power, bench, rtl, constrained,
+                          exceptions, sdc, LVS, IR, gatesim (24 of 24), macros
+                          and routing, and failed ``clocks``: ``port_skew/func/
+                          SS/clk: 0.058241 ns (at most 0.04715)``, at
+                          ``u_drift_tracker/g_row[1].g_shift[2].g_used.
+                          pair_north[1]``, the last flop of chain 17, behind a
+                          clock gate. Stopped at 10:00, before DRC, mutants and
+                          record
+4    0def181    10:00:19  clock-tree stage stopped on chain 16 after 99 flops: the
+                          regrouped chain had an 80 um hop from the last gated
+                          flop, which repair had buffered together with its logic
+5    2d4097a    10:10:05  ``vca_stripe`` **SIGNOFF PASS**, 29 passed (to 10:41),
+                          ``vca_stripe_revision_b`` and ``vca_stripe_revision_c``
+                          **SIGNOFF PASS**, 30 passed each (to 10:42), all with
+                          the release bars. Every top chain ended on a flop of the
+                          ungated tree after the clock-tree stage. The top's ECO
+                          stage stopped: ``ODB-0368 Attempt to change master of
+                          dont_touch instance pix0_valid_port``
+6    d087e48    10:45:04  partition ECO stopped at once (``STA-1670``): run 5 had
+                          not been stopped, and its own checks were rebuilding the
+                          partition's last stages in the same folder with the
+                          newer scripts. Both were stopped, and the partition's
+                          files from the ECO stage on were deleted
+7    d087e48    10:48:48  running when this was landed (below)
+===  =========  ========  ==========================================================
+
+The partition's database came out byte for byte as in releases 1.0 and
+1.0.1 (``6_final.odb``, SHA-256 ``8386d87a...``) in run 3, after its
+stages from global route were run again for the changed script.
+
+Run 5's routed top was kept in a scratch folder, and the mended ECO script
+chose its edits on it (``flow/scripts/eco_edits.tcl`` alone, 4 threads)::
+
+   ECO setup: no size helps u_step_keeper/hold[0]$_SDFF_PP0_/D (-13.0 ps)
+   ECO setup: u_step_keeper/_304_ to INVx6_ASAP7_75t_SL, u_step_keeper/hold[1]$_SDFF_PP0_/D from -8.0 to -5.3 ps
+   ECO setup: no size helps u_step_keeper/lead[0][0]$_DFFE_PP_/D (-7.7 ps)
+   ECO hold: u_cand_buffer.g_bank[0].u_ram/u_macro/ce_in keeps -0.1 ps, its setup slack is 49.3 ps
+
+So the mended top misses setup at SS by 13.0 ps on that layout, and run 7,
+which builds the same layout, is expected to fail ``slack``. Run 3's layout,
+which differs only in the order of the scan chains, met it by 14.0 ps. The
+worst path on run 5's layout, read on the same database:
+
+========================================  ========  ==========
+step                                      ps        arrival
+========================================  ========  ==========
+mean clock arrival (budget reference)     532.7     532.7
+input budget of ``pix0_valid``            380.0     912.7
+port buffer and channel chain (6 cells)   175.0     1087.7
+``pix_accept`` gate ``_7196_``            23.6      1111.3
+two placement buffers, about 100 um       119.9     1231.2
+step keeper logic (6 cells)               138.5     1369.7
+required at ``hold[0]`` (clock 460.5 ps)            1356.7
+========================================  ========  ==========
+
+The keeper's registers are clocked 72 ps before the mean arrival that the
+port budgets count from, and its cells spread over 146 um of the east column
+(y 156 to 302 um), since each hold depends on all four stripes' accepts,
+which arrive at four channel heights. Either a later clock leaf for those
+registers or a shorter reach from the four chain ends would give the margin.
+Neither was tried in this session.
+
+Revisions' own checks
+---------------------
+
+``make signoff`` now times each revision's hierarchy flat after that top's
+sign-off run (revision B's partition under revision B's top and under
+revision C's top), and runs the layout check on both revisions' tops. None
+of these has run on a real revision yet, since no run of this session built
+a revision's top. They were seen to fail on a build folder without revision
+files (``own_checks_bad_input.rst``), and ``scripts/signoff_all.sh`` was
+tried with stubbed ``make`` and ``signoff``.
+
+Open
+----
+
+* The mended top misses setup by 13.0 ps (above), so no ``make signoff``
+  of the mended design has given SIGNOFF PASS at the top or at either
+  revision's top.
+* Release 1.0.1 (``release_1_0_1.rst``) was not finished and is not
+  carried on: its design has the step-keeping fault.
+* The revisions' flat timing and layout check have not run on real files.

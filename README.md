@@ -15,27 +15,27 @@ the integration notes `doc/integration.rst` and the review of the plan
 (partitions black, the top's own logic coloured by unit); the partition's is
 `runs/vca_stripe_route.png`.
 
-**State: release 1.0 (`e4bf0e3`) stands; release 1.0.1 (`853b677`) is
-being signed off. `make signoff` of `853b677` started at 19:50 UTC on
-24 December 2026 from an empty build folder, on 15 cores and 48 GB. By
-00:55 on 25 December it had given SIGNOFF PASS with the release bars for `vca_stripe`,
-`natron_vca`, `vca_stripe_revision_b` and `vca_stripe_revision_c`, and every
-own check had passed. The tops of revisions B and C had passed 27 and 26
-checks, with none failed, and were still in their design rule check and
-mutants (`runs/release_1_0_1.rst`). The commit's `make signoff` starts a
-top's sign-off only after the partition that it places has passed, so the
-order no longer depends on which branch ends first. The hand-off of every
-revision and level was made from that build and read back in plain
-OpenSTA.**
+**State: the step keeper was mended after the RTL freeze (`99bba34`): it
+now clears its leads two cycles after a flush reaches the core, once the
+stripes have taken the last beats of the old scan, so a scan that follows a
+flush during streaming starts level. The bench's `flush` run and the
+keeper's unit bench fail without the mend and pass with it. The partition is
+unchanged and passed sign-off again with the release bars (`vca_stripe`,
+`vca_stripe_revision_b`, `vca_stripe_revision_c`, on `2d4097a`). The top
+laid out with the mend is not closed: on its latest layout it misses setup
+at SS by 13.0 ps from `pix0_valid` into `u_step_keeper/hold[0]`, which the
+ECO stage's sizing cannot mend, so no `make signoff` of the mended design
+has given all six verdicts (`runs/flush_step_keeping.rst`). Release 1.0
+(`e4bf0e3`) stands for the design before the mend; release 1.0.1 was not
+finished and is not carried on.**
 
-Release 1.0 is commit `e4bf0e3` with its record `runs/release.rst`; release
-1.0.1 is the same design. The RTL is frozen at `aec2f53` with the outline
-(specification, section RTL freeze and outline). The frozen base of the
-revisions is the release build's partition and top,
+Release 1.0 is commit `e4bf0e3` with its record `runs/release.rst`. The RTL
+was frozen at `aec2f53` with the outline (specification, section RTL freeze
+and outline), and the step keeper changed after it at `99bba34`. The frozen
+base of the revisions is the build's partition and top,
 `build/LEVEL/5_3_eco.odb`. The partition is byte for byte the one of flow
-`6bd2cd9` in both releases. The top's layout of 1.0.1 differs from 1.0's
-from the clock tree's detailed placement on (below). Release 1.1, with spare
-cells in the base and revision C as a metal-only change, is planned
+`6bd2cd9` in both releases and in this session's runs. Release 1.1, with
+spare cells in the base and revision C as a metal-only change, is planned
 (`doc/floorplan.rst`, section Spare cells, and its review in
 `doc/design_review.rst`) and not built.
 
@@ -43,14 +43,15 @@ cells in the base and revision C as a metal-only change, is planned
 
 Every figure is from the build of the release 1.0.1 run: `make signoff` on
 commit `853b677` from an empty build folder, and the sign-off runs in it
-(`runs/release_1_0_1.rst`). Where the revisions' tops had not finished, the
-figure is release 1.0's and says so. Sign-off figures are in `runs/signoff.csv`, which
+(`runs/release_1_0_1.rst`), which is the design before the step keeper's
+mend. Where the revisions' tops had not finished, the figure is release
+1.0's and says so. The mended design's top is not closed (core clock row). Sign-off figures are in `runs/signoff.csv`, which
 the run's `record` checks compared and found within 2% (a slack within 2% of
 the period).
 
 | target | limit | measured on the release build | source | state |
 |---|---|---|---|---|
-| core clock | 1.06 GHz (0.943 ns), SS, 5% OCV, 28 ps | partition setup +42.4 ps; top +21.2 ps; revision B's top +21.2 ps and revision C's +21.9 ps in the flow's own extraction (release 1.0 sign-off: +16.2 and +16.3 ps) | sign-off runs | met |
+| core clock | 1.06 GHz (0.943 ns), SS, 5% OCV, 28 ps | partition setup +42.4 ps; top +21.2 ps; revision B's top +21.2 ps and revision C's +21.9 ps in the flow's own extraction (release 1.0 sign-off: +16.2 and +16.3 ps). Mended design: partition +42.4 ps (sign-off, `2d4097a`); top -13.0 ps on the layout of `2d4097a` and +14.0 ps on that of `8d236ee`, in the flow's extraction | sign-off runs; `runs/flush_step_keeping.rst` | met before the mend; **open** for the mended top |
 | ring clock | 125 MHz | no ring_clk path misses | top's sign-off run | met |
 | hold | 8 ps, SS, TT and FF | partition +2.5 ps; top +0.2 ps (FF) | sign-off runs | met |
 | clock-pin slew | 60 ps at TT | both levels pass; worst leaf slew at SS 25.0 ps (partition) and 28.7 ps (top) | sign-off runs; `make clock-report` | met |
@@ -83,7 +84,20 @@ nearest their planned counts, and both are still above them
 
 ## Sign-off runs
 
-All in the run of `853b677` (`runs/release_1_0_1.rst`), each the
+Of the mended design, in `make signoff` of `2d4097a` (run 5 of
+`runs/flush_step_keeping.rst`), with `--release`. Its top stopped in the
+ECO stage, so no top was signed off; an earlier run's top sign-off (run 3,
+`8d236ee`) failed only on port skew before it was stopped, which the next
+commits mend.
+
+| level | verdict | run |
+|---|---|---|
+| `vca_stripe` | **SIGNOFF PASS**, 29 passed | 10:10 to 10:41 UTC, 4 jobs |
+| `vca_stripe_revision_b` | **SIGNOFF PASS**, 30 passed | 10:10 to 10:42, 4 jobs |
+| `vca_stripe_revision_c` | **SIGNOFF PASS**, 30 passed | 10:10 to 10:42, 4 jobs |
+| `natron_vca` and both revisions' tops | not run: the top's layout misses setup | |
+
+Of the design before the mend, all in the run of `853b677` (`runs/release_1_0_1.rst`), each the
 configuration's only run on that build, with `--release`. Each top started
 only after its partition's run had passed. The base's and every revision's
 verdicts of release 1.0 are in `runs/release.rst`.
@@ -133,8 +147,9 @@ after those runs have ended.
 ## What is closed and what is open
 
 Closed: the specification with the review findings, the reference model and
-its cases, the full RTL of both levels (frozen), the self-checking top-level
-bench (12 runs), unit benches, the four-state reset check, the drift-loop
+its cases, the full RTL of both levels (frozen, with the step keeper mended
+after the freeze), the self-checking top-level bench (12 runs; the `flush`
+run also flushes while all four stripes stream), unit benches, the four-state reset check, the drift-loop
 check, constraints for modes `func` and `shift`, synthesis, floorplan, grid,
 placement with scan, clock tree, routing, fill and GDS of both levels, the
 partition's views for the top (one corner per session), the ECO stage
@@ -149,17 +164,30 @@ revisions, the layout and floorplan checks, the clock report, the drift loop,
 the reset check, flat timing, the IR-drop share per rail, and the revisions'
 frozen power grid (`make -C flow power-grid`, seen to fail on a grid with one
 strap taken out), and the power figures (`make power-figures`, whose CI test
-feeds it bad tables).
+feeds it bad tables). These own checks ran on the release build of the
+design before the mend. On the mended design the drift loop and the reset
+check passed in CI (`b675e27`); the checks of routed levels have not run on
+a closed layout of it.
 
 `signoff/pending` is empty.
 
 Open, and known weaknesses:
 
-- Release 1.0.1 is not made. Its `make signoff` (above) had not finished the
-  sign-off of revision B's and revision C's tops when this was landed, and
-  it stops with the session. The next `make signoff` of this design must run
-  whole again.
-- The worst setup path at the top is +21.2 ps at SS, from `pix1_valid`
+- The mended top misses setup at SS by 13.0 ps from `pix0_valid` through the
+  channel chain and the accept gate into `u_step_keeper/hold[0]`, on the
+  layout of `2d4097a`; the layout of `8d236ee`, which differs only in the
+  order of the scan chains, met it by 14.0 ps. The keeper's registers are
+  clocked 72 ps before the mean arrival that the port budgets count from,
+  and two placement buffers carry the accept about 100 um across the east
+  column (120 ps). A later clock leaf for those registers or a shorter reach
+  from the four chain ends would give margin; neither is tried yet. Until
+  then no `make signoff` of the mended design gives all six verdicts.
+- The revisions' flat timing and layout check, now part of `make signoff`,
+  have not run on a real revision (no top of the mended design was built to
+  the end).
+- Release 1.0.1 was not finished and is not carried on, since its design has
+  the step-keeping fault.
+- In the design before the mend, the worst setup path at the top is +21.2 ps at SS, from `pix1_valid`
   (380 ps input budget) through the port buffer chain across the partition
   stack into `u_step_keeper/hold[2]`. In release 1.0 it was +16.2 ps from
   `cand_ready` (510 ps budget) into `u_cand_buffer.read_pointer[2]`, whose
@@ -212,7 +240,7 @@ project needs for every check it makes.
 | `make unit`, `make xcheck` | unit benches; four-state reset check in Icarus |
 | `make` | both levels to GDS |
 | `make handoff` | views for chip integration (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC of each mode, manifest) of every revision and level in `build/handoff/REVISION/LEVEL`; `make handoff-vca_stripe` and `make handoff-natron_vca` for the base alone |
-| `make signoff` | every level of the base and of revisions B and C from an empty build, `signoff run` at each and every own check, in branches side by side with pinned threads (`scripts/signoff_all.sh`); a top's run starts once its partition's has passed; 4 h 53 min for release 1.0, and over 5 h 20 min for the run of `853b677` on 15 cores and 48 GB (the revisions' tops had not ended then). Each verdict applies `--release`, which compares the main figures with `runs/signoff.csv`; a level whose figures are new or have moved is recorded first with `signoff run signoff/NAME.toml --record` |
+| `make signoff` | every level of the base and of revisions B and C from an empty build, `signoff run` at each and every own check, in branches side by side with pinned threads (`scripts/signoff_all.sh`); a top's run starts once its partition's has passed, and each revision's flat timing once its top's has ended; 4 h 53 min for release 1.0, and over 5 h 20 min for the run of `853b677` on 15 cores and 48 GB (the revisions' tops had not ended then). Each verdict applies `--release`, which compares the main figures with `runs/signoff.csv`; a level whose figures are new or have moved is recorded first with `signoff run signoff/NAME.toml --record` |
 | `make synth`, `make place` | synthesis; the partition through placement |
 | `make check-floorplan`, `make check-layout` | floorplan and scan targets on the placed partition; layout targets on both routed levels |
 | `make scan-shift`, `make flat-timing`, `make ir-drop-share` | own checks of the routed levels |
