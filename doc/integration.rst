@@ -359,14 +359,17 @@ chains      owner             clock        flops   output     run
 4 to 7      ``u_stripe1``     clk          1,805   inverted   netlist of the release build
 8 to 11     ``u_stripe2``     clk          1,805   inverted
 12 to 15    ``u_stripe3``     clk          1,805   inverted
-16          top               clk          1,010   upright    scan shift simulation of the release
-17, 18      top               clk          1,011   inverted   build's top netlist
-19          top               ring_clk     847     inverted
+16, 17      top               clk          1,011   inverted   top's placement with the mended
+18          top               clk          1,012   upright    step keeper; scan shift of the
+19          top               ring_clk     847     inverted   release build's top (before it)
 ==========  ================  ===========  ======  =========  ======================================
 
 Chain ``4S + i`` runs through ``scan_in[i]`` and ``scan_out[i]`` of
-``u_stripeS``. In revision C, chain 18 has 1,012 flops (upright) and chain
-19 has 849 (inverted).
+``u_stripeS``. Revision C adds one flop to the ``clk`` chain that holds
+``core_settings[11]`` and two to chain 19 (849, inverted). Each of the top's
+chains takes its flops behind clock gates first, so that it ends on a flop
+of the ungated tree, clocked near the mean arrival that the ``scan_out``
+budget counts from.
 The earlier partition had 1,807 flops a chain, and the present one 1,805
 because its chains are taken in clock-leaf order after the tree
 (``runs/stripe_closure.rst``). No chain ends on a synchronizer's first
