@@ -177,9 +177,31 @@ required at ``hold[0]`` (clock 460.5 ps)            1356.7
 The keeper's registers are clocked 72 ps before the mean arrival that the
 port budgets count from, and its cells spread over 146 um of the east column
 (y 156 to 302 um), since each hold depends on all four stripes' accepts,
-which arrive at four channel heights. Either a later clock leaf for those
-registers or a shorter reach from the four chain ends would give the margin.
-Neither was tried in this session.
+which arrive at four channel heights. 
+The step keeper was then restructured for the late accepts
+(``rtl/top/vca_step_keeper.sv``): for each pair of stripes it works out the
+three possible steps of the lead, with their saturated values and hold
+conditions, from its own registers, and the accepts only select among them.
+``tests/keeper_equiv/run.sh`` proves it equal, register for register, to the
+form of ``77ac865`` with Yosys's ``equiv_simple -seq 2`` and
+``equiv_induct`` (63 ``$equiv`` cells proven); with one select swapped
+(``--bad``) it finds 3 unproven cells and fails. The unit benches (6 of 6)
+and the top bench (12 of 12, 17.1 s) pass on it. The top was laid out with
+it in a scratch folder to global route, on run 5's partition views (the
+middle row at 5 threads, the last with the flow's 2 for synthesis and 6
+after):
+
+=========================================  ===========  ==========  ========
+top at global route                        worst setup  TNS         hold
+=========================================  ===========  ==========  ========
+keeper as mended (run 5, ``2d4097a``)      -30.5 ps     -209.6 ps   -3.2 ps
+accepts select the steps                   -12.7 ps     -40.7 ps    +4.0 ps
+accepts also select the saturated leads    -0.1 ps      -0.1 ps     +3.9 ps
+=========================================  ===========  ==========  ========
+
+Release 1.0.1's top went from -5.1 ps at global route to +21.6 ps routed, so
+the last form is expected to close, but no routed top with it existed when
+this was landed (below).
 
 Revisions' own checks
 ---------------------
