@@ -13,6 +13,10 @@ module natron_vca_tb;
   localparam int FLUSH_LOW_MIN = 6;
   localparam int SPLIT_LIMIT_CYCLES = 300;
   localparam int STEP_DELAY = SCAN_START_LOW + 8;
+  localparam int FREE_RUN_SHORT = 8;
+  // The streaming flushes show at most 3 short stalls of a stripe that was not ahead over
+  // 240 seeds, and a keeper that holds such a stripe shows hundreds.
+  localparam int FREE_RUN_LIMIT = 20;
 
   // clocks
   real clk_period_ns = 0.943;
@@ -266,12 +270,21 @@ module natron_vca_tb;
     logic       active;
     logic [3:0] mask;
     logic [3:0] took;
+    logic [3:0] stalled;
+    logic       watch;
   } step_entry_t;
   step_entry_t step_history [0:STEP_DELAY-1];
   bit          step_restart = 0;
   bit          step_failed = 0;
   int          step_count [0:3];
   int          step_index [0:3];
+
+  // holds of stripes that are not ahead, judged with the step check
+  bit          hold_watch = 0;
+  logic [3:0]  ahead_late = '0;
+  int          free_run [0:3];
+  int          free_short [0:3];
+  int          free_long [0:3];
 
   // scans split by a flush during streaming
   bit         split_watch = 0;
@@ -303,6 +316,9 @@ module natron_vca_tb;
       scan_count[s] = 0;
       step_count[s] = 0;
       step_index[s] = 0;
+      free_run[s] = 0;
+      free_short[s] = 0;
+      free_long[s] = 0;
       split_beat_cycle[s] = -1;
       last_beat_cycle[s] = -1;
       low_run[s] = 0;
@@ -389,8 +405,46 @@ module natron_vca_tb;
     // judged late, once a flush's split is known.
     slot = int'(cycle % longint'(STEP_DELAY));
     past = step_history[slot];
-    step_history[slot] = '{restart: step_restart, active: scan_active, mask: step_mask, took: took};
+    step_history[slot] = '{restart: step_restart, active: scan_active, mask: step_mask, took: took,
+                           stalled: pix_valid & ~pix_ready,
+                           watch: hold_watch && (split_pending | in_scan_start) == 0};
     step_restart = 0;
+
+    // The keeper holds a stripe only if it is ahead of another after the accepts two cycles
+    // before pix_ready falls (hold register, then the pix_ready register). A stall of a stripe
+    // that was level or behind then comes from inside its partition. Those stalls almost always
+    // run for tens of cycles (mask rows, row drains), so short runs are counted as holds of a
+    // stripe that was not ahead. Scan starts and the cycles around a split are left out.
+    begin
+      logic [3:0] ahead_now;
+      bit one_scan;
+      ahead_now = '0;
+      one_scan = 1;
+      for (int s = 0; s < 4; s++) begin
+        for (int t = 0; t < 4; t++) begin
+          if (past.mask[s] && past.mask[t] && t != s) begin
+            one_scan &= step_index[t] == step_index[s];
+            if (step_index[t] < step_index[s] || (step_index[t] == step_index[s] && step_count[s] > step_count[t])) begin
+              ahead_now[s] = 1;
+            end
+          end
+        end
+      end
+      for (int s = 0; s < 4; s++) begin
+        if (past.watch && past.active && one_scan && past.mask[s] && past.stalled[s]
+            && !ahead_late[s] && step_count[s] >= 2) begin
+          free_run[s]++;
+        end else if (free_run[s] > 0) begin
+          if (free_run[s] <= FREE_RUN_SHORT) begin
+            free_short[s]++;
+          end else begin
+            free_long[s]++;
+          end
+          free_run[s] = 0;
+        end
+      end
+      ahead_late = ahead_now;
+    end
     if (past.restart) begin
       step_failed = 0;
       for (int s = 0; s < 4; s++) begin
@@ -1142,6 +1196,7 @@ module natron_vca_tb;
       pixel_gap_limit(s, 3);
     end
     start_scan();
+    hold_watch = 1;
     for (int s = 0; s < 4; s++) begin
       scan_first[s] = 0;
     end
@@ -1198,8 +1253,20 @@ module natron_vca_tb;
                      longest_hold, shortest_flush_low, longest_flush_low, shortest_start_low, longest_start_low));
     end
 
-    // quiet flush after the streams end
+    // holds of stripes that were not ahead, once the step check has judged the last beats
     wait_cycles(50);
+    hold_watch = 0;
+    note($sformatf("stalls of stripes that were not ahead: %0d %0d %0d %0d of up to %0d cycles, %0d %0d %0d %0d longer",
+                   free_short[0], free_short[1], free_short[2], free_short[3], FREE_RUN_SHORT,
+                   free_long[0], free_long[1], free_long[2], free_long[3]));
+    for (int s = 0; s < 4; s++) begin
+      if (free_short[s] > FREE_RUN_LIMIT) begin
+        fail($sformatf("streaming flushes: pix_ready of stripe %0d fell %0d times for up to %0d cycles while it was not ahead of the others, more than %0d",
+                       s, free_short[s], FREE_RUN_SHORT, FREE_RUN_LIMIT));
+      end
+    end
+
+    // quiet flush after the streams end
     write_setting(REG_CMD, 32'h2);
     wait_register(REG_STATUS, 32'hFF8, 32'h0, 200, "sticky flags cleared", value);
     write_setting(REG_CMD, 32'h1);
