@@ -142,7 +142,11 @@ run  commit     start     outcome
                           partition's last stages in the same folder with the
                           newer scripts. Both were stopped, and the partition's
                           files from the ECO stage on were deleted
-7    d087e48    10:48:48  running when this was landed (below)
+7    d087e48    10:48:48  partition rebuilt from its ECO stage (same database as
+                          before), ``vca_stripe`` running; stopped at 11:21 for the
+                          restructured keeper below, since its top would repeat
+                          run 5's layout
+8    8f6da9b    11:22:56  running when this was landed (below)
 ===  =========  ========  ==========================================================
 
 The partition's database came out byte for byte as in releases 1.0 and
@@ -200,8 +204,25 @@ accepts also select the saturated leads    -0.1 ps      -0.1 ps     +3.9 ps
 =========================================  ===========  ==========  ========
 
 Release 1.0.1's top went from -5.1 ps at global route to +21.6 ps routed, so
-the last form is expected to close, but no routed top with it existed when
-this was landed (below).
+the last form is expected to close. Run 8 built the same top and reached
+the same figures at global route (-0.1 / +3.9 ps, 30,854 cells).
+
+The restructure moved the sign-off tool's sample of mutants: CI on
+``8f6da9b`` failed ``top-function`` with 25 of 30 mutants caught (85%
+needed). The new survivor makes the keeper hold stripe ``j`` although it is
+level with or behind stripe ``s``, for one of the 18 unrolled
+``behind[s][j][d]`` terms. No bench check judged a hold that is not needed,
+and with all stripes streaming without gaps, as in the workload run, the
+terms of ``d`` = 0 and 2 are rarely selected. The ``flush`` run's streaming
+part now also fails when a stripe's ``pix_ready`` falls in more than 20 runs
+of up to 8 cycles while it is not ahead of the others (``6194e18``). With
+the keeper the count was at most 3 per stripe over seeds 1 to 240. In a
+scratch copy each of the 18 terms was mutated in turn, and the present bench
+caught 9 of them (the workload and dense runs, by throughput), and the new
+check caught all 18, with 225 to 2,679 such runs on the held stripe. It is a
+statistical check: an extra hold that lasts more than 8 cycles, comes fewer
+than 21 times, or falls at a scan start or around a split is not seen, and
+a stripe held too early while it is ahead is not judged either.
 
 Revisions' own checks
 ---------------------
@@ -217,9 +238,10 @@ tried with stubbed ``make`` and ``signoff``.
 Open
 ----
 
-* The mended top misses setup by 13.0 ps (above), so no ``make signoff``
-  of the mended design has given SIGNOFF PASS at the top or at either
-  revision's top.
+* No ``make signoff`` of the mended design has given SIGNOFF PASS at the
+  top or at either revision's top. Run 8 also runs the bench of
+  ``8f6da9b``, which lacks the check above, so its top's mutants are
+  expected to fail; the next run must be of ``6194e18`` or later.
 * Release 1.0.1 (``release_1_0_1.rst``) was not finished and is not
   carried on: its design has the step-keeping fault.
 * The revisions' flat timing and layout check have not run on real files.

@@ -21,13 +21,16 @@ stripes have taken the last beats of the old scan, so a scan that follows a
 flush during streaming starts level. The bench's `flush` run and the
 keeper's unit bench fail without the mend and pass with it. The partition is
 unchanged and passed sign-off again with the release bars (`vca_stripe`,
-`vca_stripe_revision_b`, `vca_stripe_revision_c`, on `2d4097a`). The top
-laid out with the mend is not closed: on its latest layout it misses setup
-at SS by 13.0 ps from `pix0_valid` into `u_step_keeper/hold[0]`, which the
-ECO stage's sizing cannot mend, so no `make signoff` of the mended design
-has given all six verdicts (`runs/flush_step_keeping.rst`). Release 1.0
-(`e4bf0e3`) stands for the design before the mend; release 1.0.1 was not
-finished and is not carried on.**
+`vca_stripe_revision_b`, `vca_stripe_revision_c`, on `2d4097a`). The top is
+not signed off with the mend. Laid out with it, the top missed setup by
+13.0 ps from `pix0_valid` into `u_step_keeper/hold[0]`, so the keeper was
+restructured for its late accepts (`8f6da9b`, proven equal to the earlier
+form), which takes the top at global route from -30.5 to -0.1 ps. No
+`make signoff` of the restructured design had ended when this was landed,
+so no configuration's top has SIGNOFF PASS with the mend
+(`runs/flush_step_keeping.rst`). Release 1.0 (`e4bf0e3`) stands for the
+design before the mend; release 1.0.1 was not finished and is not carried
+on.**
 
 Release 1.0 is commit `e4bf0e3` with its record `runs/release.rst`. The RTL
 was frozen at `aec2f53` with the outline (specification, section RTL freeze
@@ -51,7 +54,7 @@ the period).
 
 | target | limit | measured on the release build | source | state |
 |---|---|---|---|---|
-| core clock | 1.06 GHz (0.943 ns), SS, 5% OCV, 28 ps | partition setup +42.4 ps; top +21.2 ps; revision B's top +21.2 ps and revision C's +21.9 ps in the flow's own extraction (release 1.0 sign-off: +16.2 and +16.3 ps). Mended design: partition +42.4 ps (sign-off, `2d4097a`); top -13.0 ps on the layout of `2d4097a` and +14.0 ps on that of `8d236ee`, in the flow's extraction | sign-off runs; `runs/flush_step_keeping.rst` | met before the mend; **open** for the mended top |
+| core clock | 1.06 GHz (0.943 ns), SS, 5% OCV, 28 ps | partition setup +42.4 ps; top +21.2 ps; revision B's top +21.2 ps and revision C's +21.9 ps in the flow's own extraction (release 1.0 sign-off: +16.2 and +16.3 ps). Mended design: partition +42.4 ps (sign-off, `2d4097a`); top -13.0 ps routed on `2d4097a`, and -0.1 ps at global route with the restructured keeper (`8f6da9b`) | sign-off runs; `runs/flush_step_keeping.rst` | met before the mend; **open** for the mended top |
 | ring clock | 125 MHz | no ring_clk path misses | top's sign-off run | met |
 | hold | 8 ps, SS, TT and FF | partition +2.5 ps; top +0.2 ps (FF) | sign-off runs | met |
 | clock-pin slew | 60 ps at TT | both levels pass; worst leaf slew at SS 25.0 ps (partition) and 28.7 ps (top) | sign-off runs; `make clock-report` | met |
@@ -149,7 +152,8 @@ after those runs have ended.
 Closed: the specification with the review findings, the reference model and
 its cases, the full RTL of both levels (frozen, with the step keeper mended
 after the freeze), the self-checking top-level bench (12 runs; the `flush`
-run also flushes while all four stripes stream), unit benches, the four-state reset check, the drift-loop
+run also flushes while all four stripes stream, and fails if a stripe is
+held while it is not ahead), unit benches, the four-state reset check, the drift-loop
 check, constraints for modes `func` and `shift`, synthesis, floorplan, grid,
 placement with scan, clock tree, routing, fill and GDS of both levels, the
 partition's views for the top (one corner per session), the ECO stage
@@ -173,15 +177,14 @@ a closed layout of it.
 
 Open, and known weaknesses:
 
-- The mended top misses setup at SS by 13.0 ps from `pix0_valid` through the
-  channel chain and the accept gate into `u_step_keeper/hold[0]`, on the
-  layout of `2d4097a`; the layout of `8d236ee`, which differs only in the
-  order of the scan chains, met it by 14.0 ps. The keeper's registers are
+- The mended top is not signed off. On the layout of `2d4097a` it missed
+  setup at SS by 13.0 ps from `pix0_valid` through the channel chain and the
+  accept gate into `u_step_keeper/hold[0]`; the keeper's registers are
   clocked 72 ps before the mean arrival that the port budgets count from,
   and two placement buffers carry the accept about 100 um across the east
-  column (120 ps). A later clock leaf for those registers or a shorter reach
-  from the four chain ends would give margin; neither is tried yet. Until
-  then no `make signoff` of the mended design gives all six verdicts.
+  column (120 ps). The restructured keeper (`8f6da9b`) gives -0.1 ps at
+  global route; its routed and signed-off figures were not in when this was
+  landed. A `make signoff` of this commit must give all six verdicts.
 - The revisions' flat timing and layout check, now part of `make signoff`,
   have not run on a real revision (no top of the mended design was built to
   the end).
@@ -256,5 +259,6 @@ project needs for every check it makes.
 | `make -C flow power-grid`, `make -C flow power-grid-fault` | every supply shape of each revision's final database against its start's; the same check on a grid with one strap taken out, which it must fail |
 | `make -C flow handoff-readback` | each hand-off folder read back in plain OpenSTA: setup at SS, hold at FF |
 | `python3 scripts/revision_designs.py` | writes the revisions' design files from the base's (`--check` in CI) |
+| `tests/keeper_equiv/run.sh` | proves the step keeper equal to its form before the late-accept restructure (`77ac865`, read from git); `--bad` must fail |
 
 `build/` holds everything built; nothing built is committed.
