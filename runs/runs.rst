@@ -69,6 +69,18 @@ top, release 1.0.1 853b677       global      -5.1      -5.8     +1.1      0 GRT 
 top, release 1.0.1 853b677       routed      +21.6     0        +0.2      0 GRT              0     sign-off +21.2 /
                                                                                                    +0.2 ps
 revision C, release 1.0.1        routed      +21.9     0        +0.3      0 GRT              0     21 cells added
+stripe, 8d236ee (same as         routed      +42.4     0        +2.5      not read           not   as 6bd2cd9, same
+1.0.1)                                                                                       read  database
+top, mended keeper 8d236ee       global      -33.5     -201.1   -0.2      not read           not   30,931 cells
+                                 route                                                       run
+top, mended keeper 8d236ee       routed      +14.0     0        +0.1      not read           not   sign-off failed
+                                                                                             read  port skew
+top, mended keeper 2d4097a       global      -30.5     -209.6   -3.2      not read           not   30,913 cells;
+                                 route                                                       run   chains regrouped
+top, mended keeper 2d4097a       routed      -13.0     not      -0.1      not read           not   ECO's own
+                                                       read                                  read  extraction
+top, keeper restructured         global      -0.1      -0.1     +3.9      0 GRT              not   30,854 cells
+8f6da9b                          route                                                       run
 ===============================  ==========  ========  =======  ========  =================  ====  ===================
 
 The records of these runs are ``stripe_placement.rst``,
@@ -77,5 +89,6 @@ The records of these runs are ``stripe_placement.rst``,
 ``revision_b.rst``, ``revision_c.rst``, ``release_trial.rst`` (the first
 release run, of ``d4d822f``), ``release.rst`` (release 1.0, ``e4bf0e3``) and
 ``release_1_0_1.rst`` (the failed run of ``da9b749`` and release 1.0.1,
-``853b677``). Both levels pass ``scripts/check_floorplan.tcl`` and
+``853b677``) and ``flush_step_keeping.rst`` (the step keeper's mend and its
+layouts). Both levels pass ``scripts/check_floorplan.tcl`` and
 give SIGNOFF PARTIAL, with nothing failing, in the early sign-off run.
