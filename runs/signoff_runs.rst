@@ -254,3 +254,26 @@ configuration                           verdict
 ``natron_vca_revision_c.toml``,         **SIGNOFF PASS**, 30 passed, `--record` (its first run; no release bars)
 ``-j 4``, ``--record``
 ======================================  ============================================
+
+Step keeper mended
+------------------
+
+In the runs of ``make signoff`` of ``flush_step_keeping.rst``, with the
+release bars. No top of the mended design has a verdict yet.
+
+======================================  ============================================
+configuration                           verdict
+======================================  ============================================
+``vca_stripe.toml``, ``-j 4``           SIGNOFF PASS, 29 passed (run 3, ``8d236ee``,
+                                        and run 5, ``2d4097a``)
+``vca_stripe_revision_b.toml``,         SIGNOFF PASS, 30 passed (run 5)
+``-j 4``
+``vca_stripe_revision_c.toml``,         SIGNOFF PASS, 30 passed (run 5)
+``-j 4``
+``natron_vca.toml``, ``-j 7``           run 3: stopped by hand after 26 checks had
+                                        passed (slack, equiv, LVS, gatesim 24 of
+                                        24, IR, power among them) and ``clocks``
+                                        had failed on port skew (58.2 ps, at most
+                                        47.2); DRC, mutants and record had not
+                                        ended
+======================================  ============================================
