@@ -270,7 +270,7 @@ configuration                           verdict
 ``-j 4``
 ``vca_stripe_revision_c.toml``,         SIGNOFF PASS, 30 passed (run 5)
 ``-j 4``
-``natron_vca.toml``, ``-j 7``           run 3: stopped by hand after 26 checks had
+``natron_vca.toml``, ``-j 7``           run 3: stopped by hand after 24 checks had
                                         passed (slack, equiv, LVS, gatesim 24 of
                                         24, IR, power among them) and ``clocks``
                                         had failed on port skew (58.2 ps, at most
