@@ -146,7 +146,12 @@ run  commit     start     outcome
                           before), ``vca_stripe`` running; stopped at 11:21 for the
                           restructured keeper below, since its top would repeat
                           run 5's layout
-8    8f6da9b    11:22:56  running when this was landed (below)
+8    8f6da9b    11:22:56  ``vca_stripe`` **SIGNOFF PASS**, 29 passed (to 12:01).
+                          Top routed at +13.6 / +2.0 ps in the ECO stage's
+                          extraction, with one pin over the slew limit
+                          (``place2127/Y``, 360 ps against 320) that the ECO was
+                          mending. Stopped at 12:13 to free the machine for CI,
+                          once the restructure was taken back (below)
 ===  =========  ========  ==========================================================
 
 The partition's database came out byte for byte as in releases 1.0 and
@@ -204,8 +209,9 @@ accepts also select the saturated leads    -0.1 ps      -0.1 ps     +3.9 ps
 =========================================  ===========  ==========  ========
 
 Release 1.0.1's top went from -5.1 ps at global route to +21.6 ps routed, so
-the last form is expected to close. Run 8 built the same top and reached
-the same figures at global route (-0.1 / +3.9 ps, 30,854 cells).
+the last form was expected to close. Run 8 built the same top, reached the
+same figures at global route (-0.1 / +3.9 ps, 30,854 cells) and came out of
+detailed routing at +13.6 ps setup and +2.0 ps hold.
 
 The restructure moved the sign-off tool's sample of mutants: CI on
 ``8f6da9b`` failed ``top-function`` with 25 of 30 mutants caught (85%
@@ -219,7 +225,13 @@ of up to 8 cycles while it is not ahead of the others (``6194e18``). With
 the keeper the count was at most 3 per stripe over seeds 1 to 240. In a
 scratch copy each of the 18 terms was mutated in turn, and the present bench
 caught 9 of them (the workload and dense runs, by throughput), and the new
-check caught all 18, with 225 to 2,679 such runs on the held stripe. It is a
+check caught all 18, with 225 to 2,679 such runs on the held stripe. The
+sign-off tool's own mutation check on ``6194e18`` (CI's ``top-function``)
+still found survivor 30, 25 of 30 caught, so the mutant at the netlist is
+not the one modelled in the RTL copies, and the cause was not found in
+this session. CI must pass, so the keeper went back to its form of
+``77ac865`` (``daea8b0``), and ``tests/keeper_equiv/run.sh`` went with the
+restructure; both are at ``8f6da9b``. The new hold check stays. It is a
 statistical check: an extra hold that lasts more than 8 cycles, comes fewer
 than 21 times, or falls at a scan start or around a split is not seen, and
 a stripe held too early while it is ahead is not judged either.
@@ -239,9 +251,11 @@ Open
 ----
 
 * No ``make signoff`` of the mended design has given SIGNOFF PASS at the
-  top or at either revision's top. Run 8 also runs the bench of
-  ``8f6da9b``, which lacks the check above, so its top's mutants are
-  expected to fail; the next run must be of ``6194e18`` or later.
+  top or at either revision's top. The keeper in the tree is the mended
+  form, whose top missed setup by 13.0 ps on one layout and met it by
+  14.0 ps on another. The restructure of ``8f6da9b`` met it by 13.6 ps
+  routed, and waits for a test that catches its surviving mutant
+  (survivor 30 of the top's sample, in ``behind``).
 * Release 1.0.1 (``release_1_0_1.rst``) was not finished and is not
   carried on: its design has the step-keeping fault.
 * The revisions' flat timing and layout check have not run on real files.

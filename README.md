@@ -22,13 +22,13 @@ flush during streaming starts level. The bench's `flush` run and the
 keeper's unit bench fail without the mend and pass with it. The partition is
 unchanged and passed sign-off again with the release bars (`vca_stripe`,
 `vca_stripe_revision_b`, `vca_stripe_revision_c`, on `2d4097a`). The top is
-not signed off with the mend. Laid out with it, the top missed setup by
-13.0 ps from `pix0_valid` into `u_step_keeper/hold[0]`, so the keeper was
-restructured for its late accepts (`8f6da9b`, proven equal to the earlier
-form), which takes the top at global route from -30.5 to -0.1 ps. No
-`make signoff` of the restructured design had ended when this was landed,
-so no configuration's top has SIGNOFF PASS with the mend
-(`runs/flush_step_keeping.rst`). Release 1.0 (`e4bf0e3`) stands for the
+not signed off with the mend. Laid out with it, the top met setup by 14.0 ps
+on one layout and missed it by 13.0 ps on another, from `pix0_valid` into
+`u_step_keeper/hold[0]`. A restructure of the keeper for its late accepts
+(`8f6da9b`, proven equal) routed at +13.6 ps, but left a mutant that the
+bench does not catch, so the top's mutation check and CI failed, and the
+tree keeps the mended form until a test catches it. No configuration's top
+has SIGNOFF PASS with the mend (`runs/flush_step_keeping.rst`). Release 1.0 (`e4bf0e3`) stands for the
 design before the mend; release 1.0.1 was not finished and is not carried
 on.**
 
@@ -54,7 +54,7 @@ the period).
 
 | target | limit | measured on the release build | source | state |
 |---|---|---|---|---|
-| core clock | 1.06 GHz (0.943 ns), SS, 5% OCV, 28 ps | partition setup +42.4 ps; top +21.2 ps; revision B's top +21.2 ps and revision C's +21.9 ps in the flow's own extraction (release 1.0 sign-off: +16.2 and +16.3 ps). Mended design: partition +42.4 ps (sign-off, `2d4097a`); top -13.0 ps routed on `2d4097a`, and -0.1 ps at global route with the restructured keeper (`8f6da9b`) | sign-off runs; `runs/flush_step_keeping.rst` | met before the mend; **open** for the mended top |
+| core clock | 1.06 GHz (0.943 ns), SS, 5% OCV, 28 ps | partition setup +42.4 ps; top +21.2 ps; revision B's top +21.2 ps and revision C's +21.9 ps in the flow's own extraction (release 1.0 sign-off: +16.2 and +16.3 ps). Mended design: partition +42.4 ps (sign-off, `2d4097a`); top +14.0 ps routed on `8d236ee` and -13.0 ps on `2d4097a` (flow's extraction); +13.6 ps routed with the restructured keeper of `8f6da9b`, not in the tree | sign-off runs; `runs/flush_step_keeping.rst` | met before the mend; **open** for the mended top |
 | ring clock | 125 MHz | no ring_clk path misses | top's sign-off run | met |
 | hold | 8 ps, SS, TT and FF | partition +2.5 ps; top +0.2 ps (FF) | sign-off runs | met |
 | clock-pin slew | 60 ps at TT | both levels pass; worst leaf slew at SS 25.0 ps (partition) and 28.7 ps (top) | sign-off runs; `make clock-report` | met |
@@ -182,9 +182,11 @@ Open, and known weaknesses:
   accept gate into `u_step_keeper/hold[0]`; the keeper's registers are
   clocked 72 ps before the mean arrival that the port budgets count from,
   and two placement buffers carry the accept about 100 um across the east
-  column (120 ps). The restructured keeper (`8f6da9b`) gives -0.1 ps at
-  global route; its routed and signed-off figures were not in when this was
-  landed. A `make signoff` of this commit must give all six verdicts.
+  column (120 ps). The restructured keeper (`8f6da9b`) routed at +13.6 ps
+  setup and +2.0 ps hold, but its top's mutation check caught 25 of 30
+  (survivor 30, in its `behind` terms), which the bench's new hold check
+  did not catch; the cause is not found. A `make signoff` giving all six
+  verdicts is still to come.
 - The revisions' flat timing and layout check, now part of `make signoff`,
   have not run on a real revision (no top of the mended design was built to
   the end).
@@ -259,6 +261,5 @@ project needs for every check it makes.
 | `make -C flow power-grid`, `make -C flow power-grid-fault` | every supply shape of each revision's final database against its start's; the same check on a grid with one strap taken out, which it must fail |
 | `make -C flow handoff-readback` | each hand-off folder read back in plain OpenSTA: setup at SS, hold at FF |
 | `python3 scripts/revision_designs.py` | writes the revisions' design files from the base's (`--check` in CI) |
-| `tests/keeper_equiv/run.sh` | proves the step keeper equal to its form before the late-accept restructure (`77ac865`, read from git); `--bad` must fail |
 
 `build/` holds everything built; nothing built is committed.
