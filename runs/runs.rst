@@ -81,6 +81,8 @@ top, mended keeper 2d4097a       routed      -13.0     not      -0.1      not re
                                                        read                                  read  extraction
 top, keeper restructured         global      -0.1      -0.1     +3.9      0 GRT              not   30,854 cells
 8f6da9b                          route                                                       run
+top, keeper restructured         routed      +13.6     0        +2.0      0 GRT              not   ECO's extraction;
+8f6da9b                                                                                      read  not in the tree
 ===============================  ==========  ========  =======  ========  =================  ====  ===================
 
 The records of these runs are ``stripe_placement.rst``,
