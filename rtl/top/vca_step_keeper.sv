@@ -16,7 +16,6 @@ module vca_step_keeper (
 
   // lead[s][j] = beats of s minus beats of j, kept for s < j
   logic signed [2:0] lead [4][4];
-  logic signed [3:0] lead_next [4][4];
   logic [3:0] hold_next;
   logic [3:0] active;
   logic [1:0] restart_q;
@@ -42,28 +41,50 @@ module vca_step_keeper (
   // loses no difference; they saturate at 3 for a stripe that stays stopped.
   assign active = enable | ready;
 
+  // The accepts come late, from the pixel ports across the partition stack,
+  // so every outcome is worked out for the three steps of each lead and the
+  // accepts only select among them.
+  logic signed [3:0] step_lead [4][4][3];
+  logic signed [2:0] kept_lead [4][4][3];
+  logic signed [2:0] lead_kept [4][4];
+  logic              ahead [4][4][3];
+  logic              behind [4][4][3];
+  logic              up [4][4];
+  logic              down [4][4];
+
   always_comb begin
     for (int s = 0; s < 4; s++) begin
       for (int j = 0; j < 4; j++) begin
-        lead_next[s][j] = '0;
-        if (s < j) begin
-          lead_next[s][j] = 4'(lead[s][j]) + signed'({3'b000, accept[s]}) - signed'({3'b000, accept[j]});
+        up[s][j] = accept[s] && !accept[j];
+        down[s][j] = !accept[s] && accept[j];
+        for (int d = 0; d < 3; d++) begin
+          step_lead[s][j][d] = 4'(lead[s][j]) + 4'(d) - 4'sd1;
+          ahead[s][j][d] = step_lead[s][j][d] + signed'({3'b000, !hold[s]}) >= 4'sd2;
+          behind[s][j][d] = signed'({3'b000, !hold[j]}) - step_lead[s][j][d] >= 4'sd2;
+          if (step_lead[s][j][d] > 4'sd3) begin
+            kept_lead[s][j][d] = 3'sd3;
+          end else if (step_lead[s][j][d] < -4'sd3) begin
+            kept_lead[s][j][d] = -3'sd3;
+          end else begin
+            kept_lead[s][j][d] = 3'(step_lead[s][j][d]);
+          end
         end
+        lead_kept[s][j] = up[s][j] ? kept_lead[s][j][2] : down[s][j] ? kept_lead[s][j][0] : kept_lead[s][j][1];
       end
     end
 
     // hold s when its lead after this cycle plus one more possible beat reaches 2
     for (int s = 0; s < 4; s++) begin
       hold_next[s] = 1'b0;
-      for (int j = 0; j < 4; j++) begin
-        if (s < j) begin
-          if (active[s] && active[j] && (lead_next[s][j] + signed'({3'b000, !hold[s]}) >= 4'sd2)) begin
+    end
+    for (int s = 0; s < 4; s++) begin
+      for (int j = s + 1; j < 4; j++) begin
+        if (active[s] && active[j]) begin
+          if (up[s][j] ? ahead[s][j][2] : down[s][j] ? ahead[s][j][0] : ahead[s][j][1]) begin
             hold_next[s] = 1'b1;
           end
-        end
-        if (j < s) begin
-          if (active[s] && active[j] && (signed'({3'b000, !hold[s]}) - lead_next[j][s] >= 4'sd2)) begin
-            hold_next[s] = 1'b1;
+          if (up[s][j] ? behind[s][j][2] : down[s][j] ? behind[s][j][0] : behind[s][j][1]) begin
+            hold_next[j] = 1'b1;
           end
         end
       end
@@ -76,12 +97,8 @@ module vca_step_keeper (
         if (s < j) begin
           if (!rst_n || clear) begin
             lead[s][j] <= '0;
-          end else if (lead_next[s][j] > 4'sd3) begin
-            lead[s][j] <= 3'sd3;
-          end else if (lead_next[s][j] < -4'sd3) begin
-            lead[s][j] <= -3'sd3;
           end else begin
-            lead[s][j] <= 3'(lead_next[s][j]);
+            lead[s][j] <= lead_kept[s][j];
           end
         end
       end
