@@ -383,9 +383,9 @@ the model and the bench follow.
   them, and a flush clears them two cycles after it reaches the core, once
   the stripes have taken the last beats of the old scan.
 * A stripe may be enabled only between scans. Disabling one in mid-scan lets
-  the others go on, but enabling it again before a flush leaves it behind
-  by more than the step keeper can make up, and it is then held. A stripe
-  enabled between scans starts level with the others.
+  the others go on. Enabled again before a flush, it is far behind but counted
+  3 beats behind, so the others are held until it has taken beats, and then
+  keep within 2 counted beats of it. A stripe enabled between scans starts level.
 * A core reset keeps the words of the map and class SRAMs. Software writes
   them after power-up.
 * ``cfg_en`` is ``stripe_en`` and ``core_ready``. ``core_ready`` needs the

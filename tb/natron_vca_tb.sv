@@ -7,6 +7,9 @@ module natron_vca_tb;
   localparam longint NEVER = 64'h7FFF_FFFF_FFFF_FFFF;
   localparam real RING_PERIOD_NS = 8.0;
   localparam int LATE_STRIPE_BEATS = 5;
+  localparam int REJOIN_COUNT = 8;
+  localparam int REJOIN_HELD_CYCLES = 64;
+  localparam int REJOIN_LIMIT_CYCLES = 8000;
   localparam int MAX_SCAN_WRITES = 16;
   localparam int SCAN_START_LOW = 24;
   localparam int SCAN_START_LOW_MAX = 40;
@@ -286,6 +289,15 @@ module natron_vca_tb;
   int          free_short [0:3];
   int          free_long [0:3];
 
+  // counted leads at the ports, and stripe 0 enabled again in mid-scan
+  int          port_lead [0:3][0:3];
+  bit          rejoin_watch = 0;
+  bit          rejoin_failed = 0;
+  bit          rejoin_down [0:3][0:3];
+  int          rejoin_beats [0:3];
+  int          rejoin_lowest [0:3];
+  int          rejoin_highest [0:3];
+
   // scans split by a flush during streaming
   bit         split_watch = 0;
   longint     split_write_cycle = 0;
@@ -396,6 +408,52 @@ module natron_vca_tb;
         end
         shortest_flush_low = last_low_run[s] < shortest_flush_low ? last_low_run[s] : shortest_flush_low;
         longest_flush_low = last_low_run[s] > longest_flush_low ? last_low_run[s] : longest_flush_low;
+      end
+    end
+
+    // counted leads, each step clamped to -3..+3
+    if (step_restart) begin
+      port_lead = '{default: '{default: 0}};
+    end
+    for (int s = 0; s < 4; s++) begin
+      for (int t = 0; t < 4; t++) begin
+        if (t != s) begin
+          port_lead[s][t] = port_lead[s][t] + int'(took[s]) - int'(took[t]);
+          port_lead[s][t] = port_lead[s][t] > 3 ? 3 : port_lead[s][t] < -3 ? -3 : port_lead[s][t];
+        end
+      end
+    end
+
+    // Stripe 0 enabled again far behind. A stripe that went on must wait for its first beat,
+    // and a counted lead in a pair with stripe 0 that has come down to 2 must not reach 3 again.
+    if (rejoin_watch && !rejoin_failed) begin
+      for (int t = 1; t < 4; t++) begin
+        if (took[t] && rejoin_beats[0] == 0) begin
+          rejoin_failed = 1;
+          fail($sformatf("rejoin: stripe %0d took a beat before the rejoined stripe 0 took any, accepted beats %0d %0d %0d %0d",
+                         t, scan_count[0], scan_count[1], scan_count[2], scan_count[3]));
+        end
+        for (int side = 0; side < 2; side++) begin
+          int leader;
+          int follower;
+          leader = side == 0 ? t : 0;
+          follower = side == 0 ? 0 : t;
+          if (port_lead[leader][follower] <= 2) begin
+            rejoin_down[leader][follower] = 1;
+          end else if (rejoin_down[leader][follower] && !rejoin_failed) begin
+            rejoin_failed = 1;
+            fail($sformatf("rejoin: stripe %0d is 3 beats ahead of stripe %0d again by the keeper's count (stripe 0 has taken %0d since the rejoin, accepted beats %0d %0d %0d %0d)",
+                           leader, follower, rejoin_beats[0] + int'(took[0]),
+                           scan_count[0], scan_count[1], scan_count[2], scan_count[3]));
+          end
+        end
+        rejoin_lowest[t] = port_lead[t][0] < rejoin_lowest[t] ? port_lead[t][0] : rejoin_lowest[t];
+        if (rejoin_down[t][0] && port_lead[t][0] > rejoin_highest[t]) begin
+          rejoin_highest[t] = port_lead[t][0];
+        end
+      end
+      for (int s = 0; s < 4; s++) begin
+        rejoin_beats[s] += int'(took[s]);
       end
     end
 
@@ -1395,6 +1453,7 @@ module natron_vca_tb;
     pixel_stop(3, -1, 0);
     flush_leftovers();
     run_scan("dense after a flush", 0, "");
+    stripe_rejoin();
 
     // stripe 3 alone with tracking on
     core_reset(40, 1);
@@ -1428,6 +1487,120 @@ module natron_vca_tb;
                      s, scan_count[s] - first_beats, LATE_STRIPE_BEATS));
     end
     pixel_abort(s);
+    flush_leftovers();
+  endtask
+
+  // Stripe 0 stops in tile row 0 and is disabled while the others go on, then it is enabled
+  // again and comes back with gaps, several times in one scan. Each time the keeper counts it
+  // three beats behind each of the others, which must then follow it within the step rule on
+  // the counted leads. We repeat the rejoin because the first beats after it are where a
+  // leading stripe is released, and only some gap patterns of stripe 0 show an early release.
+  task automatic stripe_rejoin();
+    int stop_beat;
+    int ahead;
+    int target;
+    int gap_percent;
+    int quiet;
+    int held_counts [0:3];
+    longint start;
+
+    // fresh scan from a flush, so that the counted leads start at 0
+    flush_leftovers();
+    for (int s = 0; s < 4; s++) begin
+      pixel_gaps(s, 0, 0);
+      pixel_stop(s, -1, 0);
+    end
+    pixel_gaps(1, $urandom_range(3), 0);
+    pixel_gaps(2, $urandom_range(3), 0);
+    stop_beat = $urandom_range(12, 2) * BEATS_PER_LINE + $urandom_range(BEATS_PER_LINE - 1);
+    pixel_stop(0, stop_beat, 1);
+    start_scan();
+
+    for (int rejoin = 0; rejoin < REJOIN_COUNT; rejoin++) begin
+      wait_count(0, stop_beat);
+      wait_cycles(50);
+
+      // stripe 0 off; the others go on
+      step_mask = 4'hE;
+      write_setting(REG_CTRL, ctrl_value & ~32'h1);
+      ahead = $urandom_range(100, 24);
+      for (int t = 1; t < 4; t++) begin
+        wait_count(t, stop_beat + ahead);
+      end
+
+      // stripe 0 on again, and the others held
+      write_setting(REG_CTRL, ctrl_value | 32'h1);
+      wait_ring_cycles(16);
+      quiet = 0;
+      start = cycle;
+      while (quiet < REJOIN_HELD_CYCLES && cycle - start < REJOIN_LIMIT_CYCLES && scan_active) begin
+        for (int t = 1; t < 4; t++) begin
+          held_counts[t] = scan_count[t];
+        end
+        @(posedge clk);
+        quiet++;
+        for (int t = 1; t < 4; t++) begin
+          if (scan_count[t] != held_counts[t]) begin
+            quiet = 0;
+          end
+        end
+      end
+      if (quiet < REJOIN_HELD_CYCLES) begin
+        fail($sformatf("rejoin: stripes 1 to 3 still took beats %0d cycles after stripe 0 was enabled again, accepted beats %0d %0d %0d %0d",
+                       cycle - start, scan_count[0], scan_count[1], scan_count[2], scan_count[3]));
+      end
+      for (int t = 1; t < 4; t++) begin
+        if (port_lead[t][0] != 3) begin
+          fail($sformatf("rejoin: stripe %0d is %0d beats ahead of stripe 0 by the keeper's count, so the rejoin is not tested",
+                         t, port_lead[t][0]));
+        end
+      end
+
+      // stripe 0 back with gaps under the rejoin check, up to its next stop
+      for (int s = 0; s < 4; s++) begin
+        rejoin_beats[s] = 0;
+        rejoin_lowest[s] = 3;
+        rejoin_highest[s] = -4;
+        for (int t = 0; t < 4; t++) begin
+          rejoin_down[s][t] = 0;
+        end
+      end
+      rejoin_failed = 0;
+      rejoin_watch = 1;
+      gap_percent = $urandom_range(70, 20);
+      target = $urandom_range(80, 40);
+      stop_beat += target;
+      pixel_gaps(0, gap_percent, 0);
+      pixel_stop(0, stop_beat, 1);
+      start = cycle;
+      while (rejoin_beats[0] < target && cycle - start < REJOIN_LIMIT_CYCLES && scan_active) begin
+        @(posedge clk);
+      end
+      wait_cycles(20);
+      rejoin_watch = 0;
+      note($sformatf("rejoin %0d: stripe 0 at beat %0d, stripes 1 to 3 held at %0d %0d %0d; stripe 0 took %0d beats with %0d%% gaps and they took %0d %0d %0d, counted leads over stripe 0 of %0d to %0d, %0d to %0d and %0d to %0d after the first step down",
+                     rejoin + 1, stop_beat - target, held_counts[1], held_counts[2], held_counts[3], rejoin_beats[0],
+                     gap_percent, rejoin_beats[1], rejoin_beats[2], rejoin_beats[3],
+                     rejoin_lowest[1], rejoin_highest[1], rejoin_lowest[2], rejoin_highest[2],
+                     rejoin_lowest[3], rejoin_highest[3]));
+      if (rejoin_beats[0] != target) begin
+        fail($sformatf("rejoin: stripe 0 took %0d of %0d beats in %0d cycles", rejoin_beats[0], target, cycle - start));
+      end
+      for (int t = 1; t < 4; t++) begin
+        if (rejoin_beats[t] < target / 2) begin
+          fail($sformatf("rejoin: stripe %0d took %0d beats while stripe 0 took %0d, so it was not tested going on",
+                         t, rejoin_beats[t], rejoin_beats[0]));
+        end
+      end
+    end
+
+    // end of the partial scan
+    scan_active = 0;
+    for (int s = 0; s < 4; s++) begin
+      pixel_abort(s);
+      pixel_gaps(s, 0, 0);
+      pixel_stop(s, -1, 0);
+    end
     flush_leftovers();
   endtask
 
