@@ -215,26 +215,58 @@ detailed routing at +13.6 ps setup and +2.0 ps hold.
 
 The restructure moved the sign-off tool's sample of mutants: CI on
 ``8f6da9b`` failed ``top-function`` with 25 of 30 mutants caught (85%
-needed). The new survivor makes the keeper hold stripe ``j`` although it is
-level with or behind stripe ``s``, for one of the 18 unrolled
-``behind[s][j][d]`` terms. No bench check judged a hold that is not needed,
-and with all stripes streaming without gaps, as in the workload run, the
-terms of ``d`` = 0 and 2 are rarely selected. The ``flush`` run's streaming
-part now also fails when a stripe's ``pix_ready`` falls in more than 20 runs
-of up to 8 cycles while it is not ahead of the others (``6194e18``). With
-the keeper the count was at most 3 per stripe over seeds 1 to 240. In a
-scratch copy each of the 18 terms was mutated in turn, and the present bench
-caught 9 of them (the workload and dense runs, by throughput), and the new
-check caught all 18, with 225 to 2,679 such runs on the held stripe. The
-sign-off tool's own mutation check on ``6194e18`` (CI's ``top-function``)
-still found survivor 30, 25 of 30 caught, so the mutant at the netlist is
-not the one modelled in the RTL copies, and the cause was not found in
-this session. CI must pass, so the keeper went back to its form of
-``77ac865`` (``daea8b0``), and ``tests/keeper_equiv/run.sh`` went with the
-restructure; both are at ``8f6da9b``. The new hold check stays. It is a
-statistical check: an extra hold that lasts more than 8 cycles, comes fewer
-than 21 times, or falls at a scan start or around a split is not seen, and
-a stripe held too early while it is ahead is not judged either.
+needed). We first read survivor 30 as a hold that is not needed, so the
+``flush`` run's streaming part also fails when a stripe's ``pix_ready``
+falls in more than 20 runs of up to 8 cycles while it is not ahead of the
+others (``6194e18``; at most 3 such runs per stripe over seeds 1 to 240 with
+the keeper). That check caught every RTL copy with an extra hold, but not
+the tool's mutant, so the keeper went back to its form of ``77ac865``
+(``daea8b0``) while CI had to pass. The hold check stays.
+
+The tool's mutated netlist (``mutants/mutated.v`` of a ``--only
+lock,design,bench,coverage,mutants`` run on the restructure) shows the
+mutant. Yosys narrows ``signed'({3'b000, !hold[j]})`` to a two-bit signed
+constant, and the mutant inverts its sign bit in the term of stripes 0 and 3
+for ``d`` = 2 (stripe 0 accepts, stripe 3 does not)::
+
+   assign _00543_ = $signed({ _09989_, _00542_ }) - $signed(_00537_);   // _09989_ = 1'h0 ^ on[30]
+
+The constant becomes -2 or -1, so ``behind[0][3][2]`` is never true and
+stripe 3 loses a hold instead of gaining one. The term decides a hold only
+while stripe 3 leads stripe 0 by 3 counted beats, or by 2 without a hold,
+with both stripes taking part. That happens only when stripe 0 is enabled
+again in mid-scan after the others went on, which no bench run did.
+
+The bench's ``dense`` run now does that (``4069194``). In a fresh scan
+stripe 0 stops, is disabled while the others go on 24 to 100 beats, and is
+enabled again, eight times. Each time the others must wait for its first
+beat, and the keeper's counted lead of each pair with stripe 0 (modelled at
+the ports, saturated at 3) must never reach 3 again once it has come down
+to 2. The specification now says that the others are held after such a
+rejoin, not the rejoined stripe.
+
+=====================================================  ===========================
+run                                                    result
+=====================================================  ===========================
+``dense``, seeds 1 to 80, restructured keeper          80 pass
+``dense``, seeds 1 to 80, survivor 30 modelled in RTL  78 fail
+``dense``, the bench's plusargs, survivor 30 modelled  fails at the second rejoin
+whole bench (12 runs), base and both revisions         pass, 18.3, 19.5 and 21.0 s
+top's function groups on ``4069194`` (sign-off tool)   mutants 26 of 30, 17 of 20
+=====================================================  ===========================
+
+The modelled survivor fails with ``rejoin: stripe 3 is 3 beats ahead of
+stripe 0 again by the keeper's count``. Only the first beats after a rejoin
+show the fault, and only when stripe 0 then idles for about two cycles, so
+a rejoin catches it about 40% of the time. With eight rejoins two of 80
+seeds missed it. An edit that changes the random sequence before this part
+of the run can therefore let it pass (about 1 in 40). Nothing is checked
+between the enable write and the end of the others' 64 quiet cycles, and
+the partial scan's records are only counted, not compared with the model.
+
+The restructure came back with its proof (``faf2b3f``). Its RTL is that of
+``8f6da9b`` byte for byte, so run 8's top stages up to detailed route were
+taken again by their content stamps.
 
 Revisions' own checks
 ---------------------
