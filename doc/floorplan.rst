@@ -129,16 +129,18 @@ Two changes of this project show the size:
 * revision B adds eight ``XOR2x2`` gates in the partition's accumulator merge
   logic, all within 5 um of each other around x = 111 um, y = 50 um, on a
   one-cycle path;
-* revision C adds 21 cells at the top. Three are flops (``ctrl[12]`` and its
-  snapshot on ``ring_clk``, the core copy on ``clk``) and 18 are gates
-  (``OR4``, ``OR3``, ``OA211``, ``AO211``, ``AO21``, ``OA21``, ``AND2``,
-  ``NAND2``, ``NOR2``, inverters, a buffer). Fifteen of them are placed
-  within 35 um of x = 245 um, y = 260 um beside the ring node and register
-  file, and three beside the class SRAM at x = 255 um, y = 80 um.
+* revision C adds 23 cells at the top of the present layout. Three are
+  flops (``ctrl[12]`` and its snapshot on ``ring_clk``, the core copy on
+  ``clk``) and 20 are gates (``OR4``, ``OR3``, ``OA211``, ``AO211``,
+  ``AO21``, ``OA21``, ``AND2``, ``NAND2``, ``NOR2``, inverters, two buffers,
+  a hold cell). Sixteen gates are placed within 35 um of x = 245 um,
+  y = 260 um beside the ring node and register file, and four beside the
+  class SRAM at x = 255 um, y = 80 um. The number of copied buffers depends
+  on the layout (release 1.0 had one, and 21 cells with no hold cell).
 
-Mapped onto the two-input gates below, revision C's 18 gates come to 27
+Mapped onto the two-input gates below, revision C's 20 gates come to 29
 (five ``NAND2``, five ``NOR2``, twelve inverters, two ``AO21``, two
-``OA21``, a buffer). So a change of this kind needs two or three clusters of
+``OA21``, two buffers, a hold cell). So a change of this kind needs two or three clusters of
 about 20 gates within reach, and flops of the right clock where its
 registers are.
 

@@ -260,10 +260,16 @@ proc revision_c_edits {scan} {
   if {$sram eq "NULL"} {
     error "revision C: no class SRAM u_class_unit/u_means/u_macro"
   }
-  set not_held [odb::dbNet_create $::block revc_not_held_net]
+  set not_held_early [odb::dbNet_create $::block revc_not_held_early_net]
   set gate [new_gate AO211x2_ASAP7_75t_L revc_not_held \
-    [list A1 $open_n A2 $short_n B $write_go_n C $freeze_n] $not_held [$sram findITerm ce_in]]
+    [list A1 $open_n A2 $short_n B $write_go_n C $freeze_n] $not_held_early [$sram findITerm ce_in]]
   lappend ::added [list $gate "not held: write_go low, freeze_flagged low, or neither flag"]
+
+  # The flags come straight from their registers, and the SRAM's ce_in and
+  # we_in need about 50 ps of hold, so a hold cell follows the gate.
+  set not_held [odb::dbNet_create $::block revc_not_held_net]
+  set gate [new_gate HB4xp67_ASAP7_75t_L revc_not_held_delay [list A $not_held_early] $not_held [$sram findITerm ce_in]]
+  lappend ::added [list $gate "hold delay of not held"]
   foreach pin {ce_in we_in} {
     set iterm [$sram findITerm $pin]
     set old [$iterm getNet]
