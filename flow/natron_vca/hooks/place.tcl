@@ -192,6 +192,22 @@ dict for {index domain} $chain_domains($level) {
     }
   }
   lassign $best gap first second
+
+  # A chain must not end on a synchronizer's first stage, so the nearest
+  # flop before it that is not one takes the end
+  set last [expr {[llength $second] - 1}]
+  set end $last
+  while {$end >= 0 && [is_first_stage [lindex $second $end]]} {
+    incr end -1
+  }
+  if {$end < 0} {
+    error "Chain order: chain $index has only synchronizer first stages among its ungated flops"
+  }
+  if {$end != $last} {
+    set moved [lindex $second $end]
+    set second [concat [lreplace $second $end $end] [list $moved]]
+    puts "Chain order: chain $index ends on [$moved getName], not on a synchronizer's first stage"
+  }
   set order [concat $first $second]
   foreach inst $order {
     [$inst findITerm SI] disconnect
