@@ -268,16 +268,141 @@ The restructure came back with its proof (``faf2b3f``). Its RTL is that of
 ``8f6da9b`` byte for byte, so run 8's top stages up to detailed route were
 taken again by their content stamps.
 
+Run 9: the restructured keeper through sign-off
+-----------------------------------------------
+
+Run 9 is ``make signoff`` of ``4069194`` in a clean checkout, in the build
+folder of runs 3 to 8 (on 15 cores, started 13:01:05 UTC). The stages were
+taken by their content stamps: the partition's are byte for byte those of
+releases 1.0 and 1.0.1, revision B's partition those of run 5, and the top's
+up to detailed route those of run 8, whose RTL is the same. The top's ECO
+stage and its last stages were run again before the run from ``faf2b3f``
+(12:40 to 12:58, 6 threads); the ECO resized six buffers for slew and left
+the top at +13.8 / +2.0 ps in its own extraction. Revision C was built by
+the run (13:29 to 13:59, 22 cells added).
+
+=============================  ===========  ===========================================
+configuration                  run          verdict
+=============================  ===========  ===========================================
+``vca_stripe``                 13:01-13:29  **SIGNOFF PASS**, 29 passed
+``vca_stripe_revision_b``      13:01-13:31  **SIGNOFF PASS**, 30 passed
+``vca_stripe_revision_c``      13:01-13:30  **SIGNOFF PASS**, 30 passed
+``natron_vca``                 13:29-14:15  **SIGNOFF PASS**, 30 passed: setup +11.9 ps
+                                            (``cand_ready`` into a candidate-buffer
+                                            SRAM), hold +2.0 ps at FF, 234.84 mW;
+                                            mutants 26 of 30 and 17 of 20
+``natron_vca_revision_b``      14:09-14:54  **SIGNOFF PASS**, 31 passed
+``natron_vca_revision_c``      13:59-14:18  ``slack`` failed: ``hold/func/FF: -0.000531
+                                            ns``, ``u_class_unit/write_open`` into
+                                            ``u_class_unit/u_means/u_macro/we_in``,
+                                            2 of 8,500 endpoints; stopped by hand
+                                            during DRC once the cause was known
+=============================  ===========  ===========================================
+
+Every verdict applied the release bars, and the record checks found the
+figures within 2% of ``signoff.csv``. The own checks:
+
+=====================================  ==============================================
+check                                  result
+=====================================  ==============================================
+scan shift, base levels                pass, top chains 1,011 / 1,011 / 1,012 / 847
+scan shift, revision B's partition     pass
+and revision C's top
+drift loop, reset check                pass: 18 cycles; 32,743 passed
+layout check, base and both            pass, 55 of 55 each
+revisions' tops
+floorplan check                        partition 57 of 57; **top 52 of 53**: ``chain
+                                       18 does not end on a synchronizer's first
+                                       stage (u_core_reset.u_sync.stage1$_DFF_P_)``
+clock report, IR-drop share            pass; 2.515% (VDD) and 2.558% (VSS) of 3%
+ECO counts                             8 of 300 (B), 22 of 200 (C)
+power grid and its fault case          pass; the spoiled grid fails, as it must
+power figures                          pass, 53.91 / 234.84 mW
+flat timing, base                      **fails**: hold at FF -6.3 ps in both modes,
+                                       70 endpoints; setup +3.8 ps at SS, hold at
+                                       SS +5.3 ps
+flat timing, revision C's hierarchy    **fails**: hold at FF -6.2 ps, 73 endpoints,
+                                       and no slack figures from the stopped run
+flat timing, revision B's hierarchy    see run 10
+=====================================  ==============================================
+
+Revision C's hold miss is on its own new path. The class SRAM's ``ce_in``
+and ``we_in`` are gated by a flag that comes straight from the
+``write_open`` and ``write_short`` registers through one ``AO211``, and the
+SRAM wants 50 ps of hold. Release 1.0's layout had 0.3 ps to spare there.
+Revision C's edits now put a hold cell (``HB4xp67``) after that gate
+(``e960fb6``), the cell the flow's hold repair uses. On run 9's build with
+estimated wires the path to ``we_in`` then had +34.2 ps, and ``ce_in`` is
+held by another path at +26.0 ps.
+
+The chains were regrouped in runs 4 and 5 to end on ungated flops, and on
+this layout chain 18's nearest orientation ends on the core reset
+synchronizer's first stage. Sign-off's crossing check does not search the
+shift mode, so only the floorplan check saw it. The top's placement step
+now gives the end to the nearest flop before it that is not a first stage
+(``f0f2e85``). A placement trial of the top with it, on run 9's ``2_2_pdn.odb``,
+passed the floorplan check (53 of 53); chain 18 now ends on
+``u_settings_cdc.core_settings[48]`` with 2.0 um between the groups.
+
+Flat hold at FF
+~~~~~~~~~~~~~~~
+
+Every one of the 70 endpoints lies inside ``u_stripe3``: ``u_ingress``'s
+``beat_accepted`` from ``pix3_valid``, and register-to-register paths of
+``u_correlator/u_masks``. The same path in ``u_stripe0`` has +6.8 ps, read in
+the same flat session::
+
+   u_stripe3: clkbuf_1_0_0_clk/Y -> u_stripe3/clkbuf_regs_0_clk  129.0 ps (launch)
+              clkbuf_1_0_0_clk/Y -> u_stripe3/clkbuf_0_clk       142.8 ps (capture)
+              clock reconvergence pessimism -13.4 ps, slack -5.5 ps
+   u_stripe0: u_stripe0_clock_delay_1 -> the same two buffers      39.2 / 40.9 ps
+              clock reconvergence pessimism -19.9 ps, slack +6.8 ps
+
+The partition's clock pin feeds two first buffers (the register tree and
+the tree of its gated clocks), so the launch and capture clocks part at the
+driver of the pin's net. For ``u_stripe0`` that driver is a delay buffer at
+the pin, which global route added to bring its mean register to the target.
+``u_stripe1`` to ``u_stripe3`` got none, so their pins hang on the top's tree
+over long wires, and for ``u_stripe3`` about 130 ps of wire delay lies after
+the divergence point, where the 5% derate on each side is not removed. The
+partition's view models only the pin, so the top alone reads +2.0 ps and
+the partition alone +2.5 ps. A buffer at each partition's clock pin would
+make the wire common. A trial of that on run 9's ``4_cts.odb`` (a buffer at
+every pin before the target loop of ``flow/scripts/grt.tcl``, routed, no
+ECO, timed flat with the flow's extraction) made the mean registers of
+``u_stripe1`` and ``u_stripe2`` 16 ps later than the target allows, which
+the loop cannot take back, and ``u_stripe3`` 36 ps earlier, which the loop
+took back with one buffer. Flat hold at FF went from -6.3 to +2.3 ps (the
+worst endpoint now a candidate-buffer SRAM's ``wd_in[35]``, as in the
+releases), hold at SS from +5.3 to +19.8 ps, and setup at SS from +3.8 to
+-2.5 ps on the top's own ``cand_ready`` path into a candidate-buffer SRAM,
+which this trial's new routing made slower and which its ECO stage, left
+out, would have met. On run 9's routed top, timed the same way, flat timing
+gave the sign-off parasitics' figures (-6.3 ps at FF).
+
+The pins of ``u_stripe1`` and ``u_stripe2`` hang on delay buffers 11 and
+15 um away, and only ``u_stripe3``'s driver was far (122.5 um, the tree's
+``clkbuf_1_0_0_clk``, with two other loads). Global route now buffers a
+partition's clock pin only when its driver is more than 25 um away, ahead of
+the target loop. At global route on run 9's ``4_cts.odb`` this
+buffered ``u_stripe0`` (before its delay buffers) and ``u_stripe3``, left
+the four means at 15.1, 29.8, 19.4 and 23.7 ps before the top's (run 9:
+22.1, 29.9, 19.1 and 26.1), and the top at -0.1 / +3.8 ps as in run 8.
+Routed from there (no ECO) and timed flat with the flow's extraction, that
+top passed every flat check: setup +14.0 ps at SS, hold +18.4 ps at SS and
++1.4 ps at FF, with the top alone at +10.2 / +1.4 ps. No ``make signoff`` has
+run with it yet.
+
 Revisions' own checks
 ---------------------
 
-``make signoff`` now times each revision's hierarchy flat after that top's
+``make signoff`` times each revision's hierarchy flat after that top's
 sign-off run (revision B's partition under revision B's top and under
-revision C's top), and runs the layout check on both revisions' tops. None
-of these has run on a real revision yet, since no run of this session built
-a revision's top. They were seen to fail on a build folder without revision
-files (``own_checks_bad_input.rst``), and ``scripts/signoff_all.sh`` was
-tried with stubbed ``make`` and ``signoff``.
+revision C's top), and runs the layout check on both revisions' tops. They
+were seen to fail on a build folder without revision files
+(``own_checks_bad_input.rst``). In run 9 they ran on real files for the
+first time: both layout checks passed, and the flat timing of revision C's
+hierarchy failed on the same hold at FF as the base (above).
 
 Open
 ----

@@ -81,8 +81,14 @@ top, mended keeper 2d4097a       routed      -13.0     not      -0.1      not re
                                                        read                                  read  extraction
 top, keeper restructured         global      -0.1      -0.1     +3.9      0 GRT              not   30,854 cells
 8f6da9b                          route                                                       run
-top, keeper restructured         routed      +13.6     0        +2.0      0 GRT              not   ECO's extraction;
-8f6da9b                                                                                      read  not in the tree
+top, keeper restructured         routed      +13.6     0        +2.0      0 GRT              not   ECO's extraction
+8f6da9b                                                                                      read
+top, run 9 (4069194, same        routed      +13.8     0        +2.0      0 GRT              0     sign-off +11.9 /
+stages as 8f6da9b), after ECO                                                                      +2.0 ps; 6 resized
+revision C, run 9                routed      +14.0     0        -0.5      0 GRT              0     22 added; sign-off
+                                                                                                   hold -0.5 ps
+revision C, run 10 (e960fb6,     routed      +14.0     0        +2.0      0 GRT              0     23 added
+hold cell)
 ===============================  ==========  ========  =======  ========  =================  ====  ===================
 
 The records of these runs are ``stripe_placement.rst``,

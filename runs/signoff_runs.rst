@@ -259,21 +259,29 @@ Step keeper mended
 ------------------
 
 In the runs of ``make signoff`` of ``flush_step_keeping.rst``, with the
-release bars. No top of the mended design has a verdict yet.
+release bars. Runs 3 and 5 were of the keeper's mended form, run 9 of its
+restructured form (``4069194``), and run 10 signed off revision C's top
+again on run 9's build with its hold cell (``e960fb6``).
 
 ======================================  ============================================
 configuration                           verdict
 ======================================  ============================================
-``vca_stripe.toml``, ``-j 4``           SIGNOFF PASS, 29 passed (run 3, ``8d236ee``,
-                                        and run 5, ``2d4097a``)
-``vca_stripe_revision_b.toml``,         SIGNOFF PASS, 30 passed (run 5)
+``vca_stripe.toml``, ``-j 4``           SIGNOFF PASS, 29 passed (runs 3, 5 and 9)
+``vca_stripe_revision_b.toml``,         SIGNOFF PASS, 30 passed (runs 5 and 9)
 ``-j 4``
-``vca_stripe_revision_c.toml``,         SIGNOFF PASS, 30 passed (run 5)
+``vca_stripe_revision_c.toml``,         SIGNOFF PASS, 30 passed (runs 5 and 9)
 ``-j 4``
 ``natron_vca.toml``, ``-j 7``           run 3: stopped by hand after 24 checks had
-                                        passed (slack, equiv, LVS, gatesim 24 of
-                                        24, IR, power among them) and ``clocks``
-                                        had failed on port skew (58.2 ps, at most
-                                        47.2); DRC, mutants and record had not
-                                        ended
+                                        passed and ``clocks`` had failed on port
+                                        skew (58.2 ps, at most 47.2). Run 9:
+                                        SIGNOFF PASS, 30 passed, setup +11.9 ps,
+                                        hold +2.0 ps, 234.84 mW, mutants 26 of 30
+                                        and 17 of 20
+``natron_vca_revision_b.toml``,         run 9: SIGNOFF PASS, 31 passed
+``-j 7``
+``natron_vca_revision_c.toml``,         run 9: ``slack`` failed (hold at FF
+``-j 7``                                -0.53 ps into the class SRAM's ``we_in``),
+                                        stopped during DRC. Run 10: SIGNOFF
+                                        PASS, 31 passed, setup +11.4 ps, hold
+                                        +2.0 ps
 ======================================  ============================================

@@ -48,9 +48,33 @@ if {$level eq "natron_vca"} {
   set register_mean [mean_clock_arrival clk slow]
   # insert_buffer legalizes on the detailed placer's grid, which must exist
   detailed_placement
+  set clock_pin_reach 25
   foreach index {0 1 2 3} {
     set pin [get_pins u_stripe$index/clk]
     set partition [$block findInst u_stripe$index]
+
+    # The partition's clock pin feeds two first buffers, so launch and capture
+    # part at the driver of the pin's net. A far driver leaves the wire to the
+    # pin on both sides of that split, where on-chip variation is not taken
+    # back: 130 ps of wire cost u_stripe3 12 ps of hold at FF in flat timing.
+    # Such a pin gets a buffer of its own first.
+    set clock_iterm [$partition findITerm clk]
+    lassign [$clock_iterm getAvgXY] found x y
+    lassign [driver_of [$clock_iterm getNet]] kind driver
+    if {$kind ne "pin"} {
+      error "Partition clock: u_stripe$index/clk is not driven by a cell"
+    }
+    lassign [$driver getAvgXY] found driver_x driver_y
+    set reach [expr {(abs($driver_x - $x) + abs($driver_y - $y)) / $dbu}]
+    if {$reach > $clock_pin_reach} {
+      global_route -start_incremental
+      insert_buffer -buffer_cell BUFx12f_ASAP7_75t_L -load_pins $pin -buffer_name u_stripe${index}_clock_pin \
+        -net_name u_stripe${index}_clock_pin_net -location [list [expr {$x / $dbu + 2.0}] [expr {$y / $dbu}]]
+      detailed_placement
+      global_route -end_incremental
+      estimate_parasitics -global_routing
+      puts [format "Partition clock: u_stripe%d/clk driven from %.1f um away, buffered at the pin" $index $reach]
+    }
     set gap [expr {$register_mean - [get_property $pin arrival_max_rise] / 1.05 - $partition_mean}]
     for {set count 0} {$count < 16 && $gap > $clock_lead + 10} {incr count} {
       lassign [[$partition findITerm clk] getAvgXY] found x y

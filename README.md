@@ -1,6 +1,6 @@
 # Natron-VCA
 
-<img src="runs/natron_vca_route.png" alt="routed top level, release build" width="200" align="right">
+<img src="runs/natron_vca_route.png" alt="routed top level, run 9 build" width="200" align="right">
 
 Natron-VCA is the voltage-contrast contact analyzer of an e-beam inspection
 image computer, in ASAP7 at 1.06 GHz. Four stripe partitions (`vca_stripe`)
@@ -11,72 +11,73 @@ classifies each finished contact against its class mean and streams open and
 short candidates to defect review. The specification is `doc/spec.rst`, the
 ports and registers `doc/interface.rst`, the floorplan `doc/floorplan.rst`,
 the integration notes `doc/integration.rst` and the review of the plan
-`doc/design_review.rst`. The picture is the routed top of release 1.0
-(partitions black, the top's own logic coloured by unit); the partition's is
-`runs/vca_stripe_route.png`.
+`doc/design_review.rst`. The picture is the routed top of the present
+design from `make signoff` of `4069194` (partitions black, the top's own
+logic coloured by unit); the partition's is `runs/vca_stripe_route.png`.
 
-**State: the step keeper was mended after the RTL freeze (`99bba34`): it
-now clears its leads two cycles after a flush reaches the core, once the
-stripes have taken the last beats of the old scan, so a scan that follows a
-flush during streaming starts level. The bench's `flush` run and the
-keeper's unit bench fail without the mend and pass with it. The partition is
-unchanged and passed sign-off again with the release bars (`vca_stripe`,
-`vca_stripe_revision_b`, `vca_stripe_revision_c`, on `2d4097a`). The top is
-not signed off with the mend. Laid out with it, the top met setup by 14.0 ps
-on one layout and missed it by 13.0 ps on another, from `pix0_valid` into
-`u_step_keeper/hold[0]`. A restructure of the keeper for its late accepts
-(`8f6da9b`, proven equal) routed at +13.6 ps, but left a mutant that the
-bench does not catch, so the top's mutation check and CI failed, and the
-tree keeps the mended form until a test catches it. No configuration's top
-has SIGNOFF PASS with the mend (`runs/flush_step_keeping.rst`). Release 1.0 (`e4bf0e3`) stands for the
-design before the mend; release 1.0.1 was not finished and is not carried
-on.**
+**State: the step keeper was mended after the RTL freeze (`99bba34`). It
+clears its leads two cycles after a flush reaches the core, once the stripes
+have taken the last beats of the old scan, and since `faf2b3f` the late
+accepts only select among steps worked out from its own registers (proven
+equal to the mended form by `tests/keeper_equiv/run.sh`). `make signoff` of
+`4069194` (run 9 of `runs/flush_step_keeping.rst`) gave SIGNOFF PASS for
+five of the six configurations: `vca_stripe`, both revisions' partitions,
+`natron_vca` (+11.9 ps setup, +2.0 ps hold) and `natron_vca_revision_b`.
+Revision C's top missed hold at FF by 0.5 ps on its own gate into the class
+SRAM. Its edits now add a hold cell (`e960fb6`), and built again with it on
+the same build (run 10) revision C's top gave SIGNOFF PASS, 31 passed. Two
+own checks failed in run 9 and stand in `signoff/pending`: flat timing
+(hold at FF -6.3 ps inside `u_stripe3`, from its long clock wire) and the
+floorplan check (chain 18 ended on a synchronizer's first stage, mended in
+`f0f2e85` and passed on a placement trial). So the mended design is not
+signed off. Release 1.0 (`e4bf0e3`) stands for the design before the mend;
+release 1.0.1 was not finished and is not carried on.**
 
 Release 1.0 is commit `e4bf0e3` with its record `runs/release.rst`. The RTL
 was frozen at `aec2f53` with the outline (specification, section RTL freeze
-and outline), and the step keeper changed after it at `99bba34`. The frozen
-base of the revisions is the build's partition and top,
+and outline), and the step keeper changed after it at `99bba34` and
+`faf2b3f`. The frozen base of the revisions is the build's partition and top,
 `build/LEVEL/5_3_eco.odb`. The partition is byte for byte the one of flow
-`6bd2cd9` in both releases and in this session's runs. Release 1.1, with
-spare cells in the base and revision C as a metal-only change, is planned
-(`doc/floorplan.rst`, section Spare cells, and its review in
+`6bd2cd9` in both releases and in the runs of the mended design. Release
+1.1, with spare cells in the base and revision C as a metal-only change, is
+planned (`doc/floorplan.rst`, section Spare cells, and its review in
 `doc/design_review.rst`) and not built.
 
 ## Targets
 
-Every figure is from the build of the release 1.0.1 run: `make signoff` on
-commit `853b677` from an empty build folder, and the sign-off runs in it
-(`runs/release_1_0_1.rst`), which is the design before the step keeper's
-mend. Where the revisions' tops had not finished, the figure is release
-1.0's and says so. The mended design's top is not closed (core clock row). Sign-off figures are in `runs/signoff.csv`, which
-the run's `record` checks compared and found within 2% (a slack within 2% of
-the period).
+Every figure is from the build of run 9, `make signoff` of `4069194`, and
+the sign-off runs in it (`runs/flush_step_keeping.rst`), except revision C's
+top, which was built again with its hold cell on the same build (run 10,
+`e960fb6`). Sign-off figures are in `runs/signoff.csv`, which each run's
+`record` check compared and found within 2% (a slack within 2% of the
+period).
 
-| target | limit | measured on the release build | source | state |
+| target | limit | measured | source | state |
 |---|---|---|---|---|
-| core clock | 1.06 GHz (0.943 ns), SS, 5% OCV, 28 ps | partition setup +42.4 ps; top +21.2 ps; revision B's top +21.2 ps and revision C's +21.9 ps in the flow's own extraction (release 1.0 sign-off: +16.2 and +16.3 ps). Mended design: partition +42.4 ps (sign-off, `2d4097a`); top +14.0 ps routed on `8d236ee` and -13.0 ps on `2d4097a` (flow's extraction); +13.6 ps routed with the restructured keeper of `8f6da9b`, not in the tree | sign-off runs; `runs/flush_step_keeping.rst` | met before the mend; **open** for the mended top |
+| core clock | 1.06 GHz (0.943 ns), SS, 5% OCV, 28 ps | partition setup +42.4 ps; top +11.9 ps (`cand_ready` into a candidate-buffer SRAM), revision B's top the same; revision C's top +11.4 ps | sign-off runs | met |
 | ring clock | 125 MHz | no ring_clk path misses | top's sign-off run | met |
-| hold | 8 ps, SS, TT and FF | partition +2.5 ps; top +0.2 ps (FF) | sign-off runs | met |
-| clock-pin slew | 60 ps at TT | both levels pass; worst leaf slew at SS 25.0 ps (partition) and 28.7 ps (top) | sign-off runs; `make clock-report` | met |
+| hold | 8 ps, SS, TT and FF | partition +2.5 ps; top +2.0 ps (FF); revision C's top +2.0 ps | sign-off runs | met |
+| clock-pin slew | 60 ps at TT | both levels pass; worst leaf slew at SS 29.0 ps (partition) and 32.3 ps (top) | sign-off runs; `make clock-report` | met |
 | throughput | 16 pixels per cycle | 16.000 (workload), 16.000 (dense map of DR-9) | bench `test=workload`, `test=dense`, sign-off runs | met in RTL and gate simulation |
-| power | analysis at the specified macro powers | at the specified SRAM powers alone 18.6 mW a partition and 84.8 mW in all; sign-off, which adds them to the SRAM views' own power, 53.9 and 234.9 mW | sign-off runs, `make power-figures` | measured |
+| power | analysis at the specified macro powers | at the specified SRAM powers alone 18.6 mW a partition and 84.7 mW in all; sign-off, which adds them to the SRAM views' own power, 53.9 and 234.8 mW | sign-off runs, `make power-figures` | measured |
 | drift loop | at most 20 cycles | 18 | `tests/drift_loop/run.sh` | met in RTL simulation |
 | accumulator read-modify-write | one cycle | one cycle with whole-word forwarding | bench `test=hazards`; accumulator unit test | met in RTL simulation |
 | partition size | about 26,000 cells | 33,089 synthesized, 39,345 with taps, tree and repair after global route (`N_SHIFT` = 9) | `runs/sizing.rst`, `5_1_grt.rpt` | over; see below |
-| top's own logic | about 14,000 cells | 22,295 synthesized, 31,034 after global route | top's sign-off run, `5_1_grt.rpt` | over; see below |
+| top's own logic | about 14,000 cells | 22,089 synthesized, 30,854 after global route | top's sign-off run, `5_1_grt.rpt` | over; see below |
 | partition utilization | 46% | 46.0% at placement in the frozen core, 48.3% routed (hold cells) | `scripts/check_floorplan.tcl`, sign-off run | met at placement |
 | outline | about 3:2 | die 271.30 x 407.16 um (110,463 um2, 1.50), partition 206.28 x 91.26 um | `scripts/check_floorplan.tcl` | fixed at RTL freeze |
 | channels | at most 12 um | 10 um | `scripts/check_floorplan.tcl` | met |
-| PLL keep-out | 35 x 35 um, no instance or routing | no instance, wire or via in it | `scripts/check_layout.tcl` | met |
-| SLVT share | at most 28% of cells | 0.1% of the whole design's 166,879 cells (partition 0.0%) | `scripts/check_layout.tcl` | met |
+| PLL keep-out | 35 x 35 um, no instance or routing | no instance, wire or via in it, at the base top and both revisions' tops | `scripts/check_layout.tcl` | met |
+| SLVT share | at most 28% of cells | 0.1% of the whole design's 166,699 cells (partition 0.0%) | `scripts/check_layout.tcl` | met |
 | static IR drop | 3% per rail (1.0% partition, 2.0% top) | partition 0.70% (VDD) and 0.74% (VSS); top 1.81% and 1.82%; sum 2.52% and 2.56% | sign-off runs, `scripts/ir_drop_share.py` | met |
-| DRC, LVS | kit deck clean | DRC and LVS pass at both levels of the base and of both revisions (LVS traces metal to the cells' pins, since the kit has no LVS deck) | sign-off runs | met |
-| scan | every chain shifts | partition 4 x 1,805 flops; top 16 x 1,805 + 1,010 + 1,011 + 1,011 + 847; revision C's top 1,012 and 849 in its last two chains | `tests/scan_shift/run.sh` on the final netlists | met |
-| flat timing | hierarchy timed flat | flat setup +12.7 ps (SS), hold +12.9 ps (SS) and +0.2 ps (FF) | `scripts/flat_timing.tcl` | met |
+| DRC, LVS | kit deck clean | DRC and LVS pass at both levels of the base, at both revisions' partitions and tops (LVS traces metal to the cells' pins, since the kit has no LVS deck) | sign-off runs | met |
+| scan | every chain shifts | partition 4 x 1,805 flops; top 16 x 1,805 + 1,011 + 1,011 + 1,012 + 847; revision C's top 1,013 and 849 in its last two chains | `tests/scan_shift/run.sh` on the final netlists | met |
+| scan chain ends | no chain ends on a synchronizer's first stage | top chain 18 ended on `u_core_reset.u_sync.stage1`; the placement step's mend (`f0f2e85`) passed on a placement trial | `scripts/check_floorplan.tcl` | **open** |
+| flat timing | hierarchy timed flat | setup +3.8 ps (SS), hold +5.3 ps (SS) and **-6.3 ps (FF)**, 70 endpoints inside `u_stripe3`; revision B's hierarchy -6.4 ps and revision C's -6.2 ps at FF (run 9); a trial with global route's new pin buffer passed (+1.4 ps at FF) | `scripts/flat_timing.tcl` | **open** |
 | mutants | 26 of 30, 14 of 20 control | partition 29 of 30; top 26 of 30, control 17 of 20 | sign-off runs, `runs/mutants.rst` | met |
 | coverage | 90% lines and branches | 100% lines and branches at both levels | sign-off runs | met |
 | ECO cells, revision B | at most 300 in the partition | 8 added, 8 removed, 0 resized or moved | `make -C flow eco-count-b` | met |
-| ECO cells, revision C | at most 200 at the top | 21 added, 0 removed, resized or moved | `make -C flow eco-count-c` | met |
+| ECO cells, revision C | at most 200 at the top | 23 added, 0 removed, resized or moved (22 in run 9, before the hold cell) | `make -C flow eco-count-c` | met |
 | frozen power grid, revisions | no change | every supply shape equal: 45,813 in revision B's partition, 88,323 in each revision's top | `make -C flow power-grid` | met |
 | bank-select slack, revision B | at least 100 ps (design review, DR-10) | +102.4 ps into `slot_bank` after the ECO (+103.1 before); +586.8 ps through the bank select (+613.5 before) | `5_3_eco.rpt` of revision B | met |
 | clustered contacts, revision B | measured (the 16-pixel goal is on a conflict-free map) | 12.564 (base 12.213); a conflict-free map still gives 16.000 | revision B's bench, `eco/README.rst` | measured |
@@ -87,18 +88,20 @@ nearest their planned counts, and both are still above them
 
 ## Sign-off runs
 
-Of the mended design, in `make signoff` of `2d4097a` (run 5 of
-`runs/flush_step_keeping.rst`), with `--release`. Its top stopped in the
-ECO stage, so no top was signed off; an earlier run's top sign-off (run 3,
-`8d236ee`) failed only on port skew before it was stopped, which the next
-commits mend.
+Of the present design, in `make signoff` of `4069194` (run 9 of
+`runs/flush_step_keeping.rst`, in a clean checkout with the build folder of
+the earlier runs, whose stages it took by their content stamps), each with
+`--release`. Revision C's top was built again with its hold cell and signed
+off on the same build (run 10, `e960fb6`).
 
 | level | verdict | run |
 |---|---|---|
-| `vca_stripe` | **SIGNOFF PASS**, 29 passed | 10:10 to 10:41 UTC, 4 jobs |
-| `vca_stripe_revision_b` | **SIGNOFF PASS**, 30 passed | 10:10 to 10:42, 4 jobs |
-| `vca_stripe_revision_c` | **SIGNOFF PASS**, 30 passed | 10:10 to 10:42, 4 jobs |
-| `natron_vca` and both revisions' tops | not run: the top's layout misses setup | |
+| `vca_stripe` | **SIGNOFF PASS**, 29 passed | run 9, 13:01 to 13:29 UTC, 4 jobs |
+| `vca_stripe_revision_b` | **SIGNOFF PASS**, 30 passed | run 9, 13:01 to 13:31, 4 jobs |
+| `vca_stripe_revision_c` | **SIGNOFF PASS**, 30 passed | run 9, 13:01 to 13:30, 4 jobs |
+| `natron_vca` | **SIGNOFF PASS**, 30 passed (+11.9 / +2.0 ps, 234.84 mW) | run 9, 13:29 to 14:15, 7 jobs |
+| `natron_vca_revision_b` | **SIGNOFF PASS**, 31 passed | run 9, 14:09 to 14:54, 7 jobs |
+| `natron_vca_revision_c` | run 9: `slack` failed, hold at FF -0.5 ps into the class SRAM's `we_in`, stopped during DRC; run 10: **SIGNOFF PASS**, 31 passed (+11.4 / +2.0 ps) | run 9 from 13:59; run 10, 15:07 to 15:49, 7 jobs |
 
 Of the design before the mend, all in the run of `853b677` (`runs/release_1_0_1.rst`), each the
 configuration's only run on that build, with `--release`. Each top started
@@ -151,66 +154,65 @@ after those runs have ended.
 
 Closed: the specification with the review findings, the reference model and
 its cases, the full RTL of both levels (frozen, with the step keeper mended
-after the freeze), the self-checking top-level bench (12 runs; the `flush`
-run also flushes while all four stripes stream, and fails if a stripe is
-held while it is not ahead), unit benches, the four-state reset check, the drift-loop
-check, constraints for modes `func` and `shift`, synthesis, floorplan, grid,
-placement with scan, clock tree, routing, fill and GDS of both levels, the
-partition's views for the top (one corner per session), the ECO stage
-(`5_3_eco`: edits chosen on extracted parasitics, only the changed cells
-legalized and their nets rerouted, with the legalize, reroute-report and
-timing steps shared by every ECO script in `flow/scripts/eco_procs.tcl`),
-both revisions as scripts on the routed databases within their cell limits,
-the hand-off views of every revision and level (`make handoff`, read back in
-plain OpenSTA with the sign-off run's slack), and on the release build every
-own check: scan shift through every chain of both base levels and both
-revisions, the layout and floorplan checks, the clock report, the drift loop,
-the reset check, flat timing, the IR-drop share per rail, and the revisions'
-frozen power grid (`make -C flow power-grid`, seen to fail on a grid with one
-strap taken out), and the power figures (`make power-figures`, whose CI test
-feeds it bad tables). These own checks ran on the release build of the
-design before the mend. On the mended design the drift loop and the reset
-check passed in CI (`b675e27`); the checks of routed levels have not run on
-a closed layout of it.
+and restructured after the freeze), the self-checking top-level bench (12
+runs; the `flush` run also flushes while all four stripes stream and fails
+if a stripe is held while it is not ahead, and the `dense` run disables a
+stripe in mid-scan and enables it again eight times and checks the keeper's
+counted leads), unit benches, the keeper's equivalence proof, the
+four-state reset check, the drift-loop check, constraints for modes `func`
+and `shift`, synthesis, floorplan, grid, placement with scan, clock tree,
+routing, fill and GDS of both levels, the partition's views for the top
+(one corner per session), the ECO stage (`5_3_eco`: edits chosen on
+extracted parasitics, only the changed cells legalized and their nets
+rerouted, with the legalize, reroute-report and timing steps shared by every
+ECO script in `flow/scripts/eco_procs.tcl`), both revisions as scripts on the
+routed databases within their cell limits, and the hand-off views of every
+revision and level (`make handoff`, read back in plain OpenSTA with the
+sign-off run's slack). In run 9 every configuration but revision C's top
+gave SIGNOFF PASS, and these own checks passed: scan shift of both base
+levels, revision B's partition and revision C's top, the layout check of the
+base and both revisions' tops, the partition's floorplan check, the clock
+report, the drift loop, the reset check, the IR-drop share, the ECO counts,
+the revisions' frozen power grid with its fault case, and the power figures.
 
-`signoff/pending` is empty.
+`signoff/pending` lists the two own checks that failed in run 9.
 
 Open, and known weaknesses:
 
-- The mended top is not signed off. On the layout of `2d4097a` it missed
-  setup at SS by 13.0 ps from `pix0_valid` through the channel chain and the
-  accept gate into `u_step_keeper/hold[0]`; the keeper's registers are
-  clocked 72 ps before the mean arrival that the port budgets count from,
-  and two placement buffers carry the accept about 100 um across the east
-  column (120 ps). The restructured keeper (`8f6da9b`) routed at +13.6 ps
-  setup and +2.0 ps hold, but its top's mutation check caught 25 of 30
-  (survivor 30, in its `behind` terms), which the bench's new hold check
-  did not catch; the cause is not found. A `make signoff` giving all six
-  verdicts is still to come.
-- The revisions' flat timing and layout check, now part of `make signoff`,
-  have not run on a real revision (no top of the mended design was built to
-  the end).
+- The mended design is not signed off. No single `make signoff` has given
+  SIGNOFF PASS for all six configurations with every own check passing.
+  Run 9 missed revision C's top (hold, mended since), the top's floorplan
+  check and flat timing; the fixes below have not run in a whole
+  `make signoff`.
+- Flat timing misses hold at FF by 6.3 ps in both modes, at 70 endpoints
+  inside `u_stripe3` (-6.2 and -6.4 ps for the revisions' hierarchies); flat
+  setup is +3.8 ps. `u_stripe3/clk` hangs on a top wire of about 120 um
+  from `clkbuf_1_0_0_clk`, and since the partition's clock pin feeds two
+  first buffers, that wire lies after the point where launch and capture
+  part, so its 5% derate is not taken back. The top alone reads +2.0 ps and
+  the partition alone +2.5 ps. Global route now buffers a partition clock
+  pin whose driver is more than 25 um away. A trial of that on run 9's clock
+  tree, routed without the ECO stage, passed flat timing (hold +1.4 ps at
+  FF, setup +14.0 ps at SS); no `make signoff` has run with it.
+- The top's chain 18 ended on `u_core_reset.u_sync.stage1` in run 9, after
+  the chains were regrouped to end on ungated flops. The placement step now
+  gives the end to the nearest other flop (`f0f2e85`); a placement trial
+  passed the floorplan check, and no full run has used it.
+- The restructured keeper's new `dense` check catches the mutant that
+  survived it with a chance of about 97% per seed (two of 80 seeds missed
+  it), since only some gap patterns of the rejoined stripe show it.
 - Release 1.0.1 was not finished and is not carried on, since its design has
   the step-keeping fault.
-- In the design before the mend, the worst setup path at the top is +21.2 ps at SS, from `pix1_valid`
-  (380 ps input budget) through the port buffer chain across the partition
-  stack into `u_step_keeper/hold[2]`. In release 1.0 it was +16.2 ps from
-  `cand_ready` (510 ps budget) into `u_cand_buffer.read_pointer[2]`, whose
-  clock arrives about 75 ps before the mean arrival that the budget counts
-  from. A later leaf for that register, or faster cells on the six gates
-  after `cand_ready`, would give margin; both paths are met.
-- The top's hold margin is +0.2 ps at FF in sign-off (+0.4 ps in release
-  1.0), from `u_class_unit/write_tag[22]` into `wd_in[34]` of a
-  candidate-buffer SRAM. A delay cell on that input by ECO would give room;
-  it passes, with no room left.
+- The top's hold margin at FF is +2.0 ps in sign-off (+0.4 ps in release
+  1.0), and its worst setup path is `cand_ready` into a candidate-buffer
+  SRAM at +11.9 ps.
 - The top does not repeat exactly from an empty build folder: in release
   1.0.1 the detailed placer's mirroring step after the clock tree mirrored
-  one cell fewer than in release 1.0, and the layout differs from there on
-  (global route -5.1 ps where 1.0 had +10.7 ps; routed +21.6 / +0.2 ps in
-  the flow's extraction). The cause inside the placer was not traced. The
-  partition repeats byte for byte.
+  one cell fewer than in release 1.0, and the layout differs from there on.
+  The cause inside the placer was not traced. The partition repeats byte for
+  byte.
 - Spare cells (release 1.1) are planned and reviewed, not built; revision C
-  is still an all-layer change of 21 added cells.
+  is still an all-layer change, now of 23 added cells.
 - On the clustered case revision B gives 12.56 pixels per cycle against
   12.21 for the base. This is a measurement, since the 16-pixel goal is on a
   conflict-free map: the column term separates only the beats that cross a
@@ -224,7 +226,7 @@ Open, and known weaknesses:
   `flow/scripts/revision_b.tcl` repeated in `revision_c.tcl`, and the
   blocks of `scripts/signoff_all.sh` that start revision B's and revision C's
   tops' sign-off; none is one procedure yet, so that the scripts stay those
-  of the run.
+  of the runs.
 - Mutants that survive at the top (4 of 30, 3 of 20 control) are listed in
   the sign-off report and `runs/mutants.rst`; they still want better tests.
 - The databases and GDS files differ in their bytes from one build to the
@@ -243,6 +245,7 @@ project needs for every check it makes.
 | `make model`, `make cases` | reference model self-tests; regenerate `tests/cases/` |
 | `make bench` | the top-level bench, every run |
 | `make unit`, `make xcheck` | unit benches; four-state reset check in Icarus |
+| `tests/keeper_equiv/run.sh` | proves the step keeper equal, register for register, to its mended form of `77ac865` with Yosys (`--bad` swaps one select and must fail) |
 | `make` | both levels to GDS |
 | `make handoff` | views for chip integration (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC of each mode, manifest) of every revision and level in `build/handoff/REVISION/LEVEL`; `make handoff-vca_stripe` and `make handoff-natron_vca` for the base alone |
 | `make signoff` | every level of the base and of revisions B and C from an empty build, `signoff run` at each and every own check, in branches side by side with pinned threads (`scripts/signoff_all.sh`); a top's run starts once its partition's has passed, and each revision's flat timing once its top's has ended; 4 h 53 min for release 1.0, and over 5 h 20 min for the run of `853b677` on 15 cores and 48 GB (the revisions' tops had not ended then). Each verdict applies `--release`, which compares the main figures with `runs/signoff.csv`; a level whose figures are new or have moved is recorded first with `signoff run signoff/NAME.toml --record` |
