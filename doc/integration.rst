@@ -369,7 +369,7 @@ Chain ``4S + i`` runs through ``scan_in[i]`` and ``scan_out[i]`` of
 ``core_settings[11]`` and two to chain 19 (849, inverted). Each of the top's
 chains takes its flops behind clock gates first, so that it ends on a flop
 of the ungated tree, clocked near the mean arrival that the ``scan_out``
-budget counts from.
+budget counts from, and never on a synchronizer's first stage.
 The earlier partition had 1,807 flops a chain, and the present one 1,805
 because its chains are taken in clock-leaf order after the tree
 (``runs/stripe_closure.rst``). No chain ends on a synchronizer's first

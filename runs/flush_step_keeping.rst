@@ -97,7 +97,7 @@ the RTL, which the new synthesis keeps.
 Runs of ``make signoff``
 ------------------------
 
-Each run below is ``make signoff`` in one clean checkout, beside the locked
+Each run below but run 10 is ``make signoff`` in one clean checkout, beside the locked
 limits, on 15 cores and 48 GB, with its build folder under
 ``/var/cache``. The machine was new this session, so the first run's build
 folder was empty; the partition's stages were built first in that folder
@@ -152,6 +152,12 @@ run  commit     start     outcome
                           (``place2127/Y``, 360 ps against 320) that the ECO was
                           mending. Stopped at 12:13 to free the machine for CI,
                           once the restructure was taken back (below)
+9    4069194    13:01:05  five of six configurations **SIGNOFF PASS**; revision C's
+                          top failed hold at FF by 0.5 ps; flat timing and the
+                          top's floorplan check failed (below). Ended 15:01:14
+10   e960fb6    15:07:36  revision C alone, on run 9's build: rebuilt with its hold
+                          cell, then ``natron_vca_revision_c`` **SIGNOFF PASS**, 31
+                          passed (to 15:49), and its flat timing
 ===  =========  ========  ==========================================================
 
 The partition's database came out byte for byte as in releases 1.0 and
@@ -407,12 +413,14 @@ hierarchy failed on the same hold at FF as the base (above).
 Open
 ----
 
-* No ``make signoff`` of the mended design has given SIGNOFF PASS at the
-  top or at either revision's top. The keeper in the tree is the mended
-  form, whose top missed setup by 13.0 ps on one layout and met it by
-  14.0 ps on another. The restructure of ``8f6da9b`` met it by 13.6 ps
-  routed, and waits for a test that catches its surviving mutant
-  (survivor 30 of the top's sample, in ``behind``).
+* No single ``make signoff`` of the mended design has given SIGNOFF PASS
+  for all six configurations with every own check passing. Run 9 gave five
+  verdicts, and run 10 the sixth after revision C's hold mend, but flat
+  timing (hold at FF, ``u_stripe3``) and the top's floorplan check (chain
+  18's end) failed in run 9. Both are mended in the flow (``a9dd069`` and
+  ``f0f2e85``) and passed in trials, a routed one for the first and a placed
+  one for the second, not in a whole run.
+* The new ``dense`` check misses the survivor-30 fault on about 1 seed in
+  40.
 * Release 1.0.1 (``release_1_0_1.rst``) was not finished and is not
   carried on: its design has the step-keeping fault.
-* The revisions' flat timing and layout check have not run on real files.
