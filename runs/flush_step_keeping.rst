@@ -327,9 +327,12 @@ power figures                          pass, 53.91 / 234.84 mW
 flat timing, base                      **fails**: hold at FF -6.3 ps in both modes,
                                        70 endpoints; setup +3.8 ps at SS, hold at
                                        SS +5.3 ps
+flat timing, revision B's hierarchy    **fails**: hold at FF -6.4 ps, 71 endpoints;
+                                       setup +3.6 ps at SS
 flat timing, revision C's hierarchy    **fails**: hold at FF -6.2 ps, 73 endpoints,
-                                       and no slack figures from the stopped run
-flat timing, revision B's hierarchy    see run 10
+                                       and no slack figures from the stopped run;
+                                       in run 10 -6.2 ps, 71 endpoints, setup
+                                       +2.5 ps
 =====================================  ==============================================
 
 Revision C's hold miss is on its own new path. The class SRAM's ``ce_in``
@@ -407,8 +410,8 @@ sign-off run (revision B's partition under revision B's top and under
 revision C's top), and runs the layout check on both revisions' tops. They
 were seen to fail on a build folder without revision files
 (``own_checks_bad_input.rst``). In run 9 they ran on real files for the
-first time: both layout checks passed, and the flat timing of revision C's
-hierarchy failed on the same hold at FF as the base (above).
+first time: both layout checks passed, and the flat timing of both
+revisions' hierarchies failed on the same hold at FF as the base (above).
 
 Open
 ----
