@@ -298,7 +298,7 @@ configuration                  run          verdict
                                             SRAM), hold +2.0 ps at FF, 234.84 mW;
                                             mutants 26 of 30 and 17 of 20
 ``natron_vca_revision_b``      14:09-14:54  **SIGNOFF PASS**, 31 passed
-``natron_vca_revision_c``      13:59-14:18  ``slack`` failed: ``hold/func/FF: -0.000531
+``natron_vca_revision_c``      13:59-14:36  ``slack`` failed: ``hold/func/FF: -0.000531
                                             ns``, ``u_class_unit/write_open`` into
                                             ``u_class_unit/u_means/u_macro/we_in``,
                                             2 of 8,500 endpoints; stopped by hand
