@@ -402,6 +402,39 @@ top passed every flat check: setup +14.0 ps at SS, hold +18.4 ps at SS and
 +1.4 ps at FF, with the top alone at +10.2 / +1.4 ps. No ``make signoff`` has
 run with it yet.
 
+Build of ``a9dd069`` for the next run
+-------------------------------------
+
+The stages of ``a9dd069`` (both mends) were built in a copy of run 9's build
+folder, without sign-off (15:53 to 17:19 UTC, revisions included). The
+partition ran again from global route, for the changed script, and gave the
+same DEF, netlist and views as run 9 (its ODB bytes and the SPEF's date
+differ). The top was laid out again from its floorplan:
+
+=======================================  ==========================================
+step                                     result
+=======================================  ==========================================
+placement                                chain 18 ends on
+                                         ``u_settings_cdc.core_settings[48]``
+global route                             pins of ``u_stripe0`` and ``u_stripe3``
+                                         buffered; means 22.6, 30.5, 17.1 and 14.5
+                                         ps before the top's; -0.2 / +4.0 ps,
+                                         30,882 cells
+routed, after the ECO (4 resized)        +5.7 / +4.3 ps in the flow's extraction,
+                                         worst ``cand_ready`` into a
+                                         candidate-buffer SRAM
+flat timing, the flow's extraction       setup +5.6 ps (SS), hold +16.2 ps (SS)
+                                         and +2.5 ps (FF); the script still fails,
+                                         since the folder has no sign-off run to
+                                         compare with
+revision C                               23 cells added, 0 routing violations,
+                                         +5.7 / +4.3 ps
+=======================================  ==========================================
+
+The top's setup margin is 8 ps less than on run 9's layout, on a path of
+the top alone. The stages are content-stamped, so a ``make signoff`` of a
+later commit with the same stage inputs can take them.
+
 Revisions' own checks
 ---------------------
 

@@ -183,7 +183,9 @@ Open, and known weaknesses:
   SIGNOFF PASS for all six configurations with every own check passing.
   Run 9 missed revision C's top (hold, mended since), the top's floorplan
   check and flat timing; the fixes below have not run in a whole
-  `make signoff`.
+  `make signoff`. Their stages were built from `a9dd069` without sign-off:
+  the top routed at +5.7 / +4.3 ps in the flow's extraction, and flat
+  timing on those files passed (hold +2.5 ps at FF, setup +5.6 ps).
 - Flat timing misses hold at FF by 6.3 ps in both modes, at 70 endpoints
   inside `u_stripe3` (-6.2 and -6.4 ps for the revisions' hierarchies); flat
   setup is +3.8 ps. `u_stripe3/clk` hangs on a top wire of about 120 um
