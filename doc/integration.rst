@@ -350,30 +350,27 @@ Scan
 Every flop is an ASAP7 scan flop with an inverted output only, so a chain
 with an odd number of flops inverts. Shift runs at 10 ns on both clocks, in
 phase, with ``scan_en`` at 1. The 20 chains come out on ``scan_in[19:0]``
-and ``scan_out[19:0]`` at the south edge:
+and ``scan_out[19:0]`` at the south edge. Their lengths are those of the
+routed netlists of the present layout, as the scan shift simulation
+(``tests/scan_shift/run.sh``) traces them:
 
-==========  ================  ===========  ======  =========  ======================================
-chains      owner             clock        flops   output     run
-==========  ================  ===========  ======  =========  ======================================
-0 to 3      ``u_stripe0``     clk          1,805   inverted   scan shift simulation of the partition
-4 to 7      ``u_stripe1``     clk          1,805   inverted   netlist of the release build
+==========  ================  ===========  ======  =========
+chains      owner             clock        flops   output
+==========  ================  ===========  ======  =========
+0 to 3      ``u_stripe0``     clk          1,805   inverted
+4 to 7      ``u_stripe1``     clk          1,805   inverted
 8 to 11     ``u_stripe2``     clk          1,805   inverted
 12 to 15    ``u_stripe3``     clk          1,805   inverted
-16, 17      top               clk          1,011   inverted   top's placement with the mended
-18          top               clk          1,012   upright    step keeper; scan shift of the
-19          top               ring_clk     847     inverted   release build's top (before it)
-==========  ================  ===========  ======  =========  ======================================
+16, 17      top               clk          1,011   inverted
+18          top               clk          1,012   upright
+19          top               ring_clk     847     inverted
+==========  ================  ===========  ======  =========
 
 Chain ``4S + i`` runs through ``scan_in[i]`` and ``scan_out[i]`` of
-``u_stripeS``. Revision C adds one flop to the ``clk`` chain that holds
-``core_settings[11]`` and two to chain 19 (849, inverted). Each of the top's
-chains takes its flops behind clock gates first, so that it ends on a flop
-of the ungated tree, clocked near the mean arrival that the ``scan_out``
-budget counts from, and never on a synchronizer's first stage.
-The earlier partition had 1,807 flops a chain, and the present one 1,805
-because its chains are taken in clock-leaf order after the tree
-(``runs/stripe_closure.rst``). No chain ends on a synchronizer's first
-stage, and every clock gate is open while ``scan_en`` is 1.
+``u_stripeS``. Revision C adds one flop, ``core_settings[11]``, to chain 18
+(1,013, inverted) and two to chain 19 (849, inverted). No chain ends on a
+synchronizer's first stage, and every clock gate is open while ``scan_en``
+is 1.
 
 Revisions
 ---------

@@ -407,7 +407,7 @@ the model and the bench follow.
 Scan, clock gating and Vt
 -------------------------
 
-Every flop is a scan flop (ASAP7 ``SDFH``, QN only, so chains invert). A
+Every flop is a scan flop (ASAP7 ``SDFH``, QN only, so each flop inverts). A
 partition has four chains. The top has its own chains kept apart by clock
 domain, three on ``clk`` and one on ``ring_clk``, and brings every chain out
 on ``scan_in`` and ``scan_out`` at the south edge. Clock gates are ``ICGx1``
@@ -416,17 +416,12 @@ synchronous reset into every enable so that a reset reaches gated registers.
 No chain ends on a synchronizer's first stage. Flops and clock buffers are
 LVT, and SLVT is used only where timing needs it, at most 28% of the cells.
 
-The chains of the routed netlists, as the scan shift simulation traces them
-(``tests/scan_shift/run.sh``):
-
-=================  ==================================  =======  ========
-chains             clock                               flops    output
-=================  ==================================  =======  ========
-0 to 15            ``clk``, four through each stripe   1,807    inverted
-16                 ``clk``                             1,010    upright
-17, 18             ``clk``                             1,011    inverted
-19                 ``ring_clk``                        847      inverted
-=================  ==================================  =======  ========
+A partition's four chains are of equal length and are stitched in clock-leaf
+order after the clock tree. Each of the top's chains takes its flops behind
+clock gates first, so that it ends on a flop of the ungated tree, clocked
+near the mean arrival that the ``scan_out`` budget counts from. The
+chains' numbers, owners, lengths and outputs are given once, in the chip
+integration notes, section Scan.
 
 Shift runs at 10 ns on both clocks, in phase, with ``scan_en`` high.
 
