@@ -4,19 +4,19 @@ natron_vca,bench_dense_pixels_per_cycle,16
 natron_vca,bench_pixels_per_cycle,16
 natron_vca,bench_window_end_ns,79565.6
 natron_vca,bench_window_start_ns,71840.6
-natron_vca,cell_area_um2,3462.02
+natron_vca,cell_area_um2,3456.89
 natron_vca,core_area_um2,109000
 natron_vca,die_area_um2,110461
 natron_vca,excepted_endpoints,1628
 natron_vca,exceptions,7
-natron_vca,hold_slack_ns,0.002079
+natron_vca,hold_slack_ns,0.004273
 natron_vca,max_delays_ns,0.943
 natron_vca,period_ns,0.943
-natron_vca,power_mw,234.852
-natron_vca,setup_slack_ns,0.02385
-natron_vca,synth_cells,22295
-natron_vca,timed_endpoints,17280
-natron_vca,wire_length_um,215912
+natron_vca,power_mw,234.875
+natron_vca,setup_slack_ns,0.003026
+natron_vca,synth_cells,22089
+natron_vca,timed_endpoints,17288
+natron_vca,wire_length_um,215818
 natron_vca_revision_b,bench_clustered_pixels_per_cycle,12.564
 natron_vca_revision_b,bench_cycles,49629
 natron_vca_revision_b,bench_dense_pixels_per_cycle,16
