@@ -132,3 +132,85 @@ Survivors of the partition
 
 One survives. 28 holds bit 23 of a working sum at 0, which no tile sum
 reaches (sums are below 2^20), so it looks equivalent.
+
+Survivors 28, 109 and 111 of the top
+------------------------------------
+
+A later draw of the top's mutants left three survivors that the sections
+above do not cover. Each is applied to one instance only. None of them is
+caught now and no test was added, because two look equivalent and the third
+changes only what the specification leaves free. No tool proved any of
+them.
+
+* 28 holds ``beat_valid & beat_parity`` at 1 in ``read_even`` of
+  ``u_stripe0.u_row_buffers``, so the even SRAM is enabled in every cycle
+  without a beat unless the held beat lies on the scan's first line. It
+  looks equivalent. The beat register keeps the last accepted beat, which
+  wrote its word (even line) or read the even SRAM at its index (odd line)
+  in its own valid cycle, and no other write reaches the even SRAM before
+  the next beat. So an idle cycle writes the same word to the same address
+  again, or reads the same word again. The even SRAM's read register does
+  change after such a rewrite, but the output selects the odd SRAM until a
+  beat of an odd line has read the even SRAM again.
+* 111 holds ``beat_valid && line_start`` at 1 in ``beat_wait`` of
+  ``u_stripe1.u_accumulator.u_rows``. It looks equivalent. ``beat_wait``
+  is used only in ``decide_fire``, which also needs a beat in the decide
+  register, so the mutant could only stall a beat that is not a line start.
+  Such a beat carries its line start's map line, since the map line comes
+  from the line table, which is written once a line. That line start either
+  made its row the newest or found it equal to or older than the newest
+  row, so the beats after it never see a fresh row. After a flush
+  ``line_known`` is clear and the next beat counts as a line start.
+* 109 inverts bit 0 of the sweep pointer's reset value in bank 3 of
+  ``u_stripe0``, so the first sweep after a core reset starts at word 1
+  instead of word 0. It is not equivalent, but it changes only the order of
+  drain records and the time that a flush or a new row waits for the bank
+  to drain. Nothing but a core reset sets the pointer, so at every later
+  sweep its position is as arbitrary in the design as in the mutant. The
+  order of records is free under "Cell rows and drain" in the
+  specification, and neither wait has a bound in cycles. Like 29 and 110 it
+  survives, and no test was written for it.
+
+We ran each mutant in a scratch copy of the RTL, none of which was
+committed. For 28 and 111 the copy kept the real logic and computed the
+mutated signals beside it in all four stripes: a second pair of row
+buffer SRAMs under the mutated enable, compared with the real output in
+every cycle after a beat that is not on a scan's first line, and the
+mutated ``beat_wait`` compared with the real one whenever the decide
+register held a beat. For 109 the copy changed the reset value in
+``u_stripe0``'s bank 3 alone, as the tool does, and listed that bank's
+drain records.
+
+=======================================  ===========================================================
+run                                      result
+=======================================  ===========================================================
+bench on the design (12 runs)            12 pass, 16.0 s for the runs and 64 s with the build
+28 and 111 beside the design, the        12 pass. 28: 3,243,698 rewrites and 3,426,313 repeated
+bench's 12 runs                          reads over the four stripes, the output equal every time
+                                         it is used. 111: the wait differs in 261,225 cycles, none
+                                         of them with a beat in the decide register
+the same, seeds 1 to 16 of eleven runs   176 pass. 28: 50.0 million rewrites and 50.8 million
+(176 runs)                               repeated reads; 111: 4.3 million differing cycles. The
+                                         only mismatches came at 0 and 1 ns of the
+                                         ``resets`` runs, from their random start state before the
+                                         first reset
+109 in ``u_stripe0``'s bank 3, the       12 pass, 16.2 s. ``dense``: 159 of the bank's 523 records
+bench's 12 runs                          come in another order. ``flush``: the fourth streaming
+                                         flush ends later, its new scan starts at stream beat 2,876
+                                         instead of 2,861, and the bank drains 558 records instead
+                                         of 556
+=======================================  ===========================================================
+
+The comparisons are simulation only. A proof would need the behaviour of
+the units in front of each block (the beat register's one valid cycle per
+beat, one map line per line), which a module-level equivalence check does
+not see. The mismatches before reset show that both comparisons fire.
+
+Weaknesses:
+
+* 28 costs an SRAM access in nearly every idle cycle of ``u_stripe0``. Only
+  a power figure could show it, and the bench measures none.
+* Since the order of drain records and the time that a flush takes are
+  free, the bench compares records as a set and bounds drain time only by
+  each run's watchdog. A fault that keeps the set but drains late, such as
+  109, passes.
