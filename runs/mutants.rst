@@ -199,12 +199,19 @@ bench's 12 runs                          come in another order. ``flush``: the f
                                          flush ends later, its new scan starts at stream beat 2,876
                                          instead of 2,861, and the bank drains 558 records instead
                                          of 556
+Yosys's equiv passes, ``vca_acc_rows``   130 of 131 points proven, ``beat_wait`` unproven
+against 111's copy
+top's ``--only mutants`` on ``bdf8063``  PASS, 26 of 30 and 17 of 20 caught (611 s at four
+                                         threads). 28, 109 and 111 survive with 2, 7, 17 and 100,
+                                         and the tool set 29 and 105 aside by its rule
 =======================================  ===========================================================
 
 The comparisons are simulation only. A proof would need the behaviour of
 the units in front of each block (the beat register's one valid cycle per
 beat, one map line per line), which a module-level equivalence check does
-not see. The mismatches before reset show that both comparisons fire.
+not see. On ``vca_acc_rows`` alone it leaves ``beat_wait`` unproven, since
+that port shows the mutant in every cycle without a beat. The mismatches
+before reset show that both comparisons fire.
 
 Weaknesses:
 
