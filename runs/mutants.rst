@@ -60,7 +60,7 @@ because the fits of those scans are far from any rounding step.
 ``exact_fit`` places contacts in columns 0 to 54 of map line 0 alone, so the
 correlator sees only image lines 63, 0 and 1 of each tile row. Those lines are
 written so that the three x shifts give equal sums (the x fit has no maximum
-and gives 0) and the y fit's quotient (16 |N| + E) / 2E is exactly 3 in every
+and gives 0) and the y fit's quotient ``(16 |N| + E) / 2E`` is exactly 3 in every
 tile, with N = 2,200 and E = 7,040 over four stripes. Tracking runs with
 ``drift_k`` 0, so the offset after the tile row is the last tile's fit,
 (0, 3/16). The generator checks every tile's measurement. It caught:

@@ -89,6 +89,14 @@ revision C, run 9                routed      +14.0     0        -0.5      0 GRT 
                                                                                                    hold -0.5 ps
 revision C, run 10 (e960fb6,     routed      +14.0     0        +2.0      0 GRT              0     23 added
 hold cell)
+top, a9dd069 (pin buffers,       global      -0.2      -0.2     +4.0      0 GRT              not   30,882 cells
+chain end mended)                route                                                       run
+top, a9dd069, after ECO          routed      +5.7      0        +4.3      0 GRT              0     4 resized;
+(runs 11 and 12)                                                                                   sign-off +3.0 /
+                                                                                                   +4.3 ps
+revision C on a9dd069's top      routed      +5.7      0        +4.3      0 GRT              0     23 added;
+                                                                                                   sign-off +2.8 /
+                                                                                                   +4.3 ps
 ===============================  ==========  ========  =======  ========  =================  ====  ===================
 
 The records of these runs are ``stripe_placement.rst``,

@@ -261,27 +261,36 @@ Step keeper mended
 In the runs of ``make signoff`` of ``flush_step_keeping.rst``, with the
 release bars. Runs 3 and 5 were of the keeper's mended form, run 9 of its
 restructured form (``4069194``), and run 10 signed off revision C's top
-again on run 9's build with its hold cell (``e960fb6``).
+again on run 9's build with its hold cell (``e960fb6``). Runs 11
+(``bcd571f``) and 12 (``5a1d6d2``) took the stages built from ``a9dd069``,
+with the clock-pin buffers and the mended chain end, and run 12 gave all six
+verdicts.
 
 ======================================  ============================================
 configuration                           verdict
 ======================================  ============================================
-``vca_stripe.toml``, ``-j 4``           SIGNOFF PASS, 29 passed (runs 3, 5 and 9)
-``vca_stripe_revision_b.toml``,         SIGNOFF PASS, 30 passed (runs 5 and 9)
+``vca_stripe.toml``, ``-j 4``           SIGNOFF PASS, 29 passed (runs 3, 5, 9, 11
+                                        and 12)
+``vca_stripe_revision_b.toml``,         SIGNOFF PASS, 30 passed (runs 5, 9, 11 and 12)
 ``-j 4``
-``vca_stripe_revision_c.toml``,         SIGNOFF PASS, 30 passed (runs 5 and 9)
+``vca_stripe_revision_c.toml``,         SIGNOFF PASS, 30 passed (runs 5, 9, 11 and 12)
 ``-j 4``
 ``natron_vca.toml``, ``-j 7``           run 3: stopped by hand after 24 checks had
                                         passed and ``clocks`` had failed on port
                                         skew (58.2 ps, at most 47.2). Run 9:
                                         SIGNOFF PASS, 30 passed, setup +11.9 ps,
                                         hold +2.0 ps, 234.84 mW, mutants 26 of 30
-                                        and 17 of 20
-``natron_vca_revision_b.toml``,         run 9: SIGNOFF PASS, 31 passed
-``-j 7``
+                                        and 17 of 20. Run 11: failed only
+                                        ``record`` (setup +3.0 ps against 23.9 on
+                                        record); recorded again in a run of its
+                                        own. Run 12: SIGNOFF PASS, 30 passed,
+                                        +3.0 / +4.3 ps, 234.87 mW
+``natron_vca_revision_b.toml``,         runs 9, 11 and 12: SIGNOFF PASS, 31
+``-j 7``                                passed; +3.0 / +4.3 ps in runs 11 and 12
 ``natron_vca_revision_c.toml``,         run 9: ``slack`` failed (hold at FF
 ``-j 7``                                -0.53 ps into the class SRAM's ``we_in``),
                                         stopped during DRC. Run 10: SIGNOFF
                                         PASS, 31 passed, setup +11.4 ps, hold
-                                        +2.0 ps
+                                        +2.0 ps. Runs 11 and 12: SIGNOFF PASS,
+                                        31 passed, +2.8 / +4.3 ps
 ======================================  ============================================

@@ -1,6 +1,6 @@
 # Natron-VCA
 
-<img src="runs/natron_vca_route.png" alt="routed top level, run 9 build" width="200" align="right">
+<img src="runs/natron_vca_route.png" alt="routed top level, run 12 build" width="200" align="right">
 
 Natron-VCA is the voltage-contrast contact analyzer of an e-beam inspection
 image computer, in ASAP7 at 1.06 GHz. Four stripe partitions (`vca_stripe`)
@@ -12,26 +12,19 @@ short candidates to defect review. The specification is `doc/spec.rst`, the
 ports and registers `doc/interface.rst`, the floorplan `doc/floorplan.rst`,
 the integration notes `doc/integration.rst` and the review of the plan
 `doc/design_review.rst`. The picture is the routed top of the present
-design from `make signoff` of `4069194` (partitions black, the top's own
+design from `make signoff` of `5a1d6d2` (partitions black, the top's own
 logic coloured by unit); the partition's is `runs/vca_stripe_route.png`.
 
-**State: the step keeper was mended after the RTL freeze (`99bba34`). It
-clears its leads two cycles after a flush reaches the core, once the stripes
-have taken the last beats of the old scan, and since `faf2b3f` the late
-accepts only select among steps worked out from its own registers (proven
-equal to the mended form by `tests/keeper_equiv/run.sh`). `make signoff` of
-`4069194` (run 9 of `runs/flush_step_keeping.rst`) gave SIGNOFF PASS for
-five of the six configurations: `vca_stripe`, both revisions' partitions,
-`natron_vca` (+11.9 ps setup, +2.0 ps hold) and `natron_vca_revision_b`.
-Revision C's top missed hold at FF by 0.5 ps on its own gate into the class
-SRAM. Its edits now add a hold cell (`e960fb6`), and built again with it on
-the same build (run 10) revision C's top gave SIGNOFF PASS, 31 passed. Two
-own checks failed in run 9 and stand in `signoff/pending`: flat timing
-(hold at FF -6.3 ps inside `u_stripe3`, from its long clock wire) and the
-floorplan check (chain 18 ended on a synchronizer's first stage, mended in
-`f0f2e85` and passed on a placement trial). So the mended design is not
-signed off. Release 1.0 (`e4bf0e3`) stands for the design before the mend;
-release 1.0.1 was not finished and is not carried on.**
+**State: signed off. The step keeper was mended after the RTL freeze
+(`99bba34`). It clears its leads two cycles after a flush reaches the core,
+once the stripes have taken the last beats of the old scan, and since
+`faf2b3f` the late accepts only select among steps worked out from its own
+registers (proven equal to the mended form by `tests/keeper_equiv/run.sh`).
+`make signoff` of `5a1d6d2` (run 12 of `runs/flush_step_keeping.rst`) gave
+SIGNOFF PASS for all six configurations, with the release bars, and every
+own check passed. The base top has +3.0 ps of setup and +4.3 ps of hold
+margin. Its figures were recorded again before that run, since they had
+moved from release 1.0's by more than the bar allows.**
 
 Release 1.0 is commit `e4bf0e3` with its record `runs/release.rst`. The RTL
 was frozen at `aec2f53` with the outline (specification, section RTL freeze
@@ -45,39 +38,38 @@ planned (`doc/floorplan.rst`, section Spare cells, and its review in
 
 ## Targets
 
-Every figure is from the build of run 9, `make signoff` of `4069194`, and
-the sign-off runs in it (`runs/flush_step_keeping.rst`), except revision C's
-top, which was built again with its hold cell on the same build (run 10,
-`e960fb6`). Sign-off figures are in `runs/signoff.csv`, which each run's
-`record` check compared and found within 2% (a slack within 2% of the
-period).
+Every figure is from run 12, `make signoff` of `5a1d6d2`, and the sign-off
+runs and own checks in it (`runs/flush_step_keeping.rst`). Its stages were
+built from `a9dd069`, whose stage inputs it shares. Sign-off figures are in
+`runs/signoff.csv`, which each run's `record` check compared and found
+within 2% (a slack within 2% of the period).
 
 | target | limit | measured | source | state |
 |---|---|---|---|---|
-| core clock | 1.06 GHz (0.943 ns), SS, 5% OCV, 28 ps | partition setup +42.4 ps; top +11.9 ps (`cand_ready` into a candidate-buffer SRAM), revision B's top the same; revision C's top +11.4 ps | sign-off runs | met |
+| core clock | 1.06 GHz (0.943 ns), SS, 5% OCV, 28 ps | partition setup +42.4 ps; top +3.0 ps (`cand_ready` into a candidate-buffer SRAM), revision B's top the same; revision C's top +2.8 ps | sign-off runs | met |
 | ring clock | 125 MHz | no ring_clk path misses | top's sign-off run | met |
-| hold | 8 ps, SS, TT and FF | partition +2.5 ps; top +2.0 ps (FF); revision C's top +2.0 ps | sign-off runs | met |
-| clock-pin slew | 60 ps at TT | both levels pass; worst leaf slew at SS 29.0 ps (partition) and 32.3 ps (top) | sign-off runs; `make clock-report` | met |
+| hold | 8 ps, SS, TT and FF | partition +2.5 ps; top +4.3 ps (FF), both revisions' tops the same | sign-off runs | met |
+| clock-pin slew | 60 ps at TT | both levels pass; worst leaf slew at SS 29.0 ps (partition) and 29.6 ps (top) | sign-off runs; `make clock-report` | met |
 | throughput | 16 pixels per cycle | 16.000 (workload), 16.000 (dense map of DR-9) | bench `test=workload`, `test=dense`, sign-off runs | met in RTL and gate simulation |
-| power | analysis at the specified macro powers | at the specified SRAM powers alone 18.6 mW a partition and 84.7 mW in all; sign-off, which adds them to the SRAM views' own power, 53.9 and 234.8 mW | sign-off runs, `make power-figures` | measured |
+| power | analysis at the specified macro powers | at the specified SRAM powers alone 18.6 mW a partition and 84.8 mW in all; sign-off, which adds them to the SRAM views' own power, 53.9 and 234.9 mW | sign-off runs, `make power-figures` | measured |
 | drift loop | at most 20 cycles | 18 | `tests/drift_loop/run.sh` | met in RTL simulation |
 | accumulator read-modify-write | one cycle | one cycle with whole-word forwarding | bench `test=hazards`; accumulator unit test | met in RTL simulation |
 | partition size | about 26,000 cells | 33,089 synthesized, 39,345 with taps, tree and repair after global route (`N_SHIFT` = 9) | `runs/sizing.rst`, `5_1_grt.rpt` | over; see below |
-| top's own logic | about 14,000 cells | 22,089 synthesized, 30,854 after global route | top's sign-off run, `5_1_grt.rpt` | over; see below |
+| top's own logic | about 14,000 cells | 22,089 synthesized, 30,882 after global route | top's sign-off run, `5_1_grt.rpt` | over; see below |
 | partition utilization | 46% | 46.0% at placement in the frozen core, 48.3% routed (hold cells) | `scripts/check_floorplan.tcl`, sign-off run | met at placement |
 | outline | about 3:2 | die 271.30 x 407.16 um (110,463 um2, 1.50), partition 206.28 x 91.26 um | `scripts/check_floorplan.tcl` | fixed at RTL freeze |
 | channels | at most 12 um | 10 um | `scripts/check_floorplan.tcl` | met |
 | PLL keep-out | 35 x 35 um, no instance or routing | no instance, wire or via in it, at the base top and both revisions' tops | `scripts/check_layout.tcl` | met |
-| SLVT share | at most 28% of cells | 0.1% of the whole design's 166,699 cells (partition 0.0%) | `scripts/check_layout.tcl` | met |
+| SLVT share | at most 28% of cells | 0.1% of the whole design's 166,727 cells (partition 0.0%) | `scripts/check_layout.tcl` | met |
 | static IR drop | 3% per rail (1.0% partition, 2.0% top) | partition 0.70% (VDD) and 0.74% (VSS); top 1.81% and 1.82%; sum 2.52% and 2.56% | sign-off runs, `scripts/ir_drop_share.py` | met |
 | DRC, LVS | kit deck clean | DRC and LVS pass at both levels of the base, at both revisions' partitions and tops (LVS traces metal to the cells' pins, since the kit has no LVS deck) | sign-off runs | met |
-| scan | every chain shifts | partition 4 x 1,805 flops; top 16 x 1,805 + 1,011 + 1,011 + 1,012 + 847; revision C's top 1,013 and 849 in its last two chains | `tests/scan_shift/run.sh` on the final netlists | met |
-| scan chain ends | no chain ends on a synchronizer's first stage | top chain 18 ended on `u_core_reset.u_sync.stage1`; the placement step's mend (`f0f2e85`) passed on a placement trial | `scripts/check_floorplan.tcl` | **open** |
-| flat timing | hierarchy timed flat | setup +3.8 ps (SS), hold +5.3 ps (SS) and **-6.3 ps (FF)**, 70 endpoints inside `u_stripe3`; revision B's hierarchy -6.4 ps and revision C's -6.2 ps at FF (run 9); a trial with global route's new pin buffer passed (+1.4 ps at FF) | `scripts/flat_timing.tcl` | **open** |
+| scan | every chain shifts | all 20 chains of the base, revision B's partition and revision C's top shift; their lengths are in the integration notes, section Scan | `tests/scan_shift/run.sh` on the final netlists | met |
+| scan chain ends | no chain ends on a synchronizer's first stage | every chain passes; the top's chain 18 ends on `u_settings_cdc.core_settings[48]` | `scripts/check_floorplan.tcl` | met |
+| flat timing | hierarchy timed flat | setup +5.6 ps (SS), hold +16.2 ps (SS) and +2.5 ps (FF); revision B's hierarchy +6.5 / +16.3 / +2.5 ps, revision C's +6.2 / +16.5 / +2.5 ps | `scripts/flat_timing.tcl` | met |
 | mutants | 26 of 30, 14 of 20 control | partition 29 of 30; top 26 of 30, control 17 of 20 | sign-off runs, `runs/mutants.rst` | met |
 | coverage | 90% lines and branches | 100% lines and branches at both levels | sign-off runs | met |
 | ECO cells, revision B | at most 300 in the partition | 8 added, 8 removed, 0 resized or moved | `make -C flow eco-count-b` | met |
-| ECO cells, revision C | at most 200 at the top | 23 added, 0 removed, resized or moved (22 in run 9, before the hold cell) | `make -C flow eco-count-c` | met |
+| ECO cells, revision C | at most 200 at the top | 23 added, 0 removed, resized or moved | `make -C flow eco-count-c` | met |
 | frozen power grid, revisions | no change | every supply shape equal: 45,813 in revision B's partition, 88,323 in each revision's top | `make -C flow power-grid` | met |
 | bank-select slack, revision B | at least 100 ps (design review, DR-10) | +102.4 ps into `slot_bank` after the ECO (+103.1 before); +586.8 ps through the bank select (+613.5 before) | `5_3_eco.rpt` of revision B | met |
 | clustered contacts, revision B | measured (the 16-pixel goal is on a conflict-free map) | 12.564 (base 12.213); a conflict-free map still gives 16.000 | revision B's bench, `eco/README.rst` | measured |
@@ -88,20 +80,19 @@ nearest their planned counts, and both are still above them
 
 ## Sign-off runs
 
-Of the present design, in `make signoff` of `4069194` (run 9 of
+Of the present design, in `make signoff` of `5a1d6d2` (run 12 of
 `runs/flush_step_keeping.rst`, in a clean checkout with the build folder of
 the earlier runs, whose stages it took by their content stamps), each with
-`--release`. Revision C's top was built again with its hold cell and signed
-off on the same build (run 10, `e960fb6`).
+`--release`. Each top started only after its partition's run had passed.
 
 | level | verdict | run |
 |---|---|---|
-| `vca_stripe` | **SIGNOFF PASS**, 29 passed | run 9, 13:01 to 13:29 UTC, 4 jobs |
-| `vca_stripe_revision_b` | **SIGNOFF PASS**, 30 passed | run 9, 13:01 to 13:31, 4 jobs |
-| `vca_stripe_revision_c` | **SIGNOFF PASS**, 30 passed | run 9, 13:01 to 13:30, 4 jobs |
-| `natron_vca` | **SIGNOFF PASS**, 30 passed (+11.9 / +2.0 ps, 234.84 mW) | run 9, 13:29 to 14:15, 7 jobs |
-| `natron_vca_revision_b` | **SIGNOFF PASS**, 31 passed | run 9, 14:09 to 14:54, 7 jobs |
-| `natron_vca_revision_c` | run 9: `slack` failed, hold at FF -0.5 ps into the class SRAM's `we_in`, stopped during DRC; run 10: **SIGNOFF PASS**, 31 passed (+11.4 / +2.0 ps) | run 9 from 13:59; run 10, 15:07 to 15:49, 7 jobs |
+| `vca_stripe` | **SIGNOFF PASS**, 29 passed (+42.4 / +2.5 ps, 53.91 mW) | 19:26 to 19:55 UTC, 4 jobs |
+| `vca_stripe_revision_b` | **SIGNOFF PASS**, 30 passed | 19:26 to 19:56, 4 jobs |
+| `vca_stripe_revision_c` | **SIGNOFF PASS**, 30 passed | 19:26 to 19:56, 4 jobs |
+| `natron_vca` | **SIGNOFF PASS**, 30 passed (+3.0 / +4.3 ps, 234.87 mW) | 19:55 to 20:30, 7 jobs |
+| `natron_vca_revision_b` | **SIGNOFF PASS**, 31 passed (+3.0 / +4.3 ps) | 20:30 to 21:02, 7 jobs |
+| `natron_vca_revision_c` | **SIGNOFF PASS**, 31 passed (+2.8 / +4.3 ps) | 19:56 to 20:30, 7 jobs |
 
 Of the design before the mend, all in the run of `853b677` (`runs/release_1_0_1.rst`), each the
 configuration's only run on that build, with `--release`. Each top started
@@ -168,46 +159,24 @@ rerouted, with the legalize, reroute-report and timing steps shared by every
 ECO script in `flow/scripts/eco_procs.tcl`), both revisions as scripts on the
 routed databases within their cell limits, and the hand-off views of every
 revision and level (`make handoff`, read back in plain OpenSTA with the
-sign-off run's slack). In run 9 every configuration but revision C's top
-gave SIGNOFF PASS, and these own checks passed: scan shift of both base
-levels, revision B's partition and revision C's top, the layout check of the
-base and both revisions' tops, the partition's floorplan check, the clock
-report, the drift loop, the reset check, the IR-drop share, the ECO counts,
-the revisions' frozen power grid with its fault case, and the power figures.
-
-`signoff/pending` lists the two own checks that failed in run 9.
+sign-off run's slack). In run 12 every configuration gave SIGNOFF PASS,
+and every own check passed: scan shift of both base levels, revision B's partition and revision
+C's top, flat timing of the base and of both revisions' hierarchies, the
+layout check of the base and both revisions' tops, the floorplan check of
+both levels, the clock report, the drift loop, the reset check, the IR-drop
+share, the ECO counts, the revisions' frozen power grid with its fault case,
+and the power figures. `signoff/pending` is empty.
 
 Open, and known weaknesses:
 
-- The mended design is not signed off. No single `make signoff` has given
-  SIGNOFF PASS for all six configurations with every own check passing.
-  Run 9 missed revision C's top (hold, mended since), the top's floorplan
-  check and flat timing; the fixes below have not run in a whole
-  `make signoff`. Their stages were built from `a9dd069` without sign-off:
-  the top routed at +5.7 / +4.3 ps in the flow's extraction, and flat
-  timing on those files passed (hold +2.5 ps at FF, setup +5.6 ps).
-- Flat timing misses hold at FF by 6.3 ps in both modes, at 70 endpoints
-  inside `u_stripe3` (-6.2 and -6.4 ps for the revisions' hierarchies); flat
-  setup is +3.8 ps. `u_stripe3/clk` hangs on a top wire of about 120 um
-  from `clkbuf_1_0_0_clk`, and since the partition's clock pin feeds two
-  first buffers, that wire lies after the point where launch and capture
-  part, so its 5% derate is not taken back. The top alone reads +2.0 ps and
-  the partition alone +2.5 ps. Global route now buffers a partition clock
-  pin whose driver is more than 25 um away. A trial of that on run 9's clock
-  tree, routed without the ECO stage, passed flat timing (hold +1.4 ps at
-  FF, setup +14.0 ps at SS); no `make signoff` has run with it.
-- The top's chain 18 ended on `u_core_reset.u_sync.stage1` in run 9, after
-  the chains were regrouped to end on ungated flops. The placement step now
-  gives the end to the nearest other flop (`f0f2e85`); a placement trial
-  passed the floorplan check, and no full run has used it.
+- The top's margins are thin: setup +3.0 ps at SS (`cand_ready` into a
+  candidate-buffer SRAM, which is clocked about 68 ps early) and hold
+  +4.3 ps at FF. Flat timing reads hold +2.5 ps at FF inside `u_stripe0`.
 - The restructured keeper's new `dense` check catches the mutant that
   survived it with a chance of about 97% per seed (two of 80 seeds missed
   it), since only some gap patterns of the rejoined stripe show it.
 - Release 1.0.1 was not finished and is not carried on, since its design has
   the step-keeping fault.
-- The top's hold margin at FF is +2.0 ps in sign-off (+0.4 ps in release
-  1.0), and its worst setup path is `cand_ready` into a candidate-buffer
-  SRAM at +11.9 ps.
 - The top does not repeat exactly from an empty build folder: in release
   1.0.1 the detailed placer's mirroring step after the clock tree mirrored
   one cell fewer than in release 1.0, and the layout differs from there on.
@@ -230,7 +199,12 @@ Open, and known weaknesses:
   tops' sign-off; none is one procedure yet, so that the scripts stay those
   of the runs.
 - Mutants that survive at the top (4 of 30, 3 of 20 control) are listed in
-  the sign-off report and `runs/mutants.rst`; they still want better tests.
+  the sign-off report and `runs/mutants.rst`. Five look equivalent (no tool
+  proved them), and two change only what the specification leaves free:
+  the status snapshot around a core reset (7), and the order of drain
+  records and the time a flush takes (109). The bench bounds drain time only
+  by each run's watchdog, and 28 adds idle SRAM accesses in one stripe that
+  only a power figure would show.
 - The databases and GDS files differ in their bytes from one build to the
   next even where DEF and netlist repeat; the cause was not traced.
 
@@ -250,7 +224,7 @@ project needs for every check it makes.
 | `tests/keeper_equiv/run.sh` | proves the step keeper equal, register for register, to its mended form of `77ac865` with Yosys (`--bad` swaps one select and must fail) |
 | `make` | both levels to GDS |
 | `make handoff` | views for chip integration (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC of each mode, manifest) of every revision and level in `build/handoff/REVISION/LEVEL`; `make handoff-vca_stripe` and `make handoff-natron_vca` for the base alone |
-| `make signoff` | every level of the base and of revisions B and C from an empty build, `signoff run` at each and every own check, in branches side by side with pinned threads (`scripts/signoff_all.sh`); a top's run starts once its partition's has passed, and each revision's flat timing once its top's has ended; 4 h 53 min for release 1.0, and over 5 h 20 min for the run of `853b677` on 15 cores and 48 GB (the revisions' tops had not ended then). Each verdict applies `--release`, which compares the main figures with `runs/signoff.csv`; a level whose figures are new or have moved is recorded first with `signoff run signoff/NAME.toml --record` |
+| `make signoff` | every level of the base and of revisions B and C from an empty build, `signoff run` at each and every own check, in branches side by side with pinned threads (`scripts/signoff_all.sh`); a top's run starts once its partition's has passed, and each revision's flat timing once its top's has ended; 4 h 53 min for release 1.0, and over 5 h 20 min for the run of `853b677` on 15 cores and 48 GB (the revisions' tops had not ended then); 1 h 41 min for run 12, which took every stage from its build folder. Each verdict applies `--release`, which compares the main figures with `runs/signoff.csv`; a level whose figures are new or have moved is recorded first with `signoff run signoff/NAME.toml --record` |
 | `make synth`, `make place` | synthesis; the partition through placement |
 | `make check-floorplan`, `make check-layout` | floorplan and scan targets on the placed partition; layout targets on both routed levels |
 | `make scan-shift`, `make flat-timing`, `make ir-drop-share` | own checks of the routed levels |
